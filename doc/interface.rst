@@ -229,6 +229,7 @@ The count restarts at every accepted row and at every issue of a warp.
 Cycles in which the tile holds ``depth_ready`` low do not count, and neither does a configuration row.
 The partial warp enters the warp queue ``flush_idle + 1`` edges after the edge that samples the first of those idle cycles, or later if the queue is full.
 
+The header of an issued warp names the screen tiles recorded in the assembly register when it is issued, as A and B, including one that has no quad in the warp.
 After any warp is issued, the screen tiles whose end it carries are no longer recorded.
 A screen tile that has not ended stays recorded as the assembly register's A, with no quads.
 
@@ -312,7 +313,7 @@ The same format is used on ``xbar_data``.
 Crossbar and credits
 --------------------
 
-A tile sends a request token (``xbar_request`` with the core on ``xbar_request_core``) one edge after each warp enters its queue, in queue order.
+A tile sends a request token (``xbar_request`` with the core on ``xbar_request_core``) for each warp, written at the same edge as the warp's queue entry, in queue order.
 The spine keeps the tokens of each tile in a request mirror and grants the tile's oldest token.
 On ``xbar_grant``, the tile sends the oldest warp of its queue: beat 0 in the cycle after the edge that captures the grant and beat 1 in the next.
 
@@ -322,6 +323,8 @@ The core arbiter of core ``k`` may grant at an edge a tile whose oldest token na
 * core ``k``'s credit count before the edge is at least 1, or ``link_enable[k]`` is 0.
 
 Among the tiles that qualify for core ``k``, the first one after the tile last granted for ``k``, in increasing tile order from 0 to 7 and round again, is granted.
+After reset the search starts at tile 0, as if tile 7 had been granted last.
+Every grant, credited or dropped, moves the search on.
 A tile's tokens name one core at a time, so no two cores grant the same tile at one edge.
 At the top ports, warps to one core from one tile arrive in the order that the tile issued them.
 Warps from different tiles to one core are interleaved in grant order, which the specification leaves free beyond the round-robin rule.
@@ -329,10 +332,13 @@ Warps from different tiles to one core are interleaved in grant order, which the
 Each core's credit count is 6 bits wide, resets to 0, and at each edge gains 1 if ``credit_return[k]`` was sampled high at the edge before and loses 1 if a credited grant for ``k`` is made at that edge.
 A return and a grant at one edge leave the count unchanged.
 A core must never hold more than 63 credits in the count.
+A core returns a credit only for a warp that it has received whole, after beat 1.
+Returns from a core whose link is disabled still count.
 Credit returns are counted from edge 5 after ``rst_n`` rises (see Reset): a return sampled at edge 5 or later counts, one sampled at edge 3 or earlier is ignored, and one sampled at edge 4 counts only when the synchronizer's first stage resolved at edge 1.
 For full rate, a core must hold at least five credits, enough to cover its credit loop.
 
-``link_enable[k]`` is sampled once, at the grant.
+``link_enable[k]`` is sampled once, at the grant, with the value it held before the grant edge; a write that lands at that edge applies to later grants.
+The egress never reads ``link_enable``: the decision travels with the delayed select.
 A grant made while the bit is 1 takes a credit, and both beats of that warp are sent on link ``k``, even if the bit is cleared before they leave.
 A grant made while the bit is 0 takes no credit and needs none, and both beats are dropped at the egress, even if the bit is set before they would leave.
 A dropped grant occupies its tile and the core arbiter for two cycles like any other, so no queue blocks behind a disabled core.
