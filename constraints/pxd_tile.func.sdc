@@ -1,0 +1,3 @@
+set period 1000
+set scan_enable_value 0
+source [file join [file dirname [info script]] pxd_tile.sdc]

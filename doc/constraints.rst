@@ -1,0 +1,281 @@
+Constraints and floorplans
+==========================
+
+Tile
+----
+
+The tile (``pxd_tile``) is hardened once and placed eight times in a row along the south edge of the top.
+Every tile port but ``clk`` and ``scan_enable`` is registered at the tile's edge, so every path between the tile and the top runs from a register at one level to a register at the other.
+Each port budget is therefore the other level's share of one such path: its clock-to-output and wire for an input, or its wire and setup for an output.
+
+Clock and modes
+~~~~~~~~~~~~~~~
+
+The SDC is written in ps and fF.
+``constraints/pxd_tile.func.sdc`` and ``constraints/pxd_tile.shift.sdc`` set the period and the value of ``scan_enable`` and source ``constraints/pxd_tile.sdc``, which holds everything else.
+The flow reads ``constraints/pxd_tile.sdc`` alone, with ``scan_enable`` free, so that placement and repair see the shift paths as well as the functional ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - ``scan_enable``
+   * - ``func``
+     - 1000 ps
+     - 0 (case analysis)
+   * - ``shift``
+     - 10000 ps
+     - 1 (case analysis)
+   * - flow
+     - 1000 ps
+     - free
+
+The clock ``clk`` has 30 ps of setup and 8 ps of hold uncertainty in every mode.
+Cell and net delays are derated by 0.95 early and 1.05 late.
+The case analysis on ``scan_enable`` is the only timing exception.
+It is needed because ``scan_enable`` selects the scan input of every flop and opens every clock gate, so each mode is defined by its value.
+
+Every input is driven by a ``BUFx4_ASAP7_75t_L``, the kind of port buffer that the top places beside the tile.
+Every output drives 3 fF, which is the input of such a buffer (0.6 fF) and about 12 um of wire at 0.18 fF/um.
+The timing views for the top are written with ``port_drivers`` set to 0, which leaves out the driving cells, because ``write_timing_model`` would add the clock driver's delay to every arc.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port delay counts from the mean clock arrival at the tile's registers (``at_mean_arrival clk``).
+Budgets are the same absolute delays in both modes, since they are set by the top's wires and registers, not by the period.
+They are derived from the top's floorplan: a row of eight tiles 8 um apart, a spine 38 um deep above them with the request mirrors, arbiters and reset register in its middle and an egress above each tile, and repeated wires at about 0.65 ps/um at SS.
+The other level's register is a ``DFFHQNx1`` with a port buffer, which gives about 105 ps from clock to output (70 ps and 35 ps) and about 60 ps of setup (27 ps and 35 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Other end
+     - Route
+     - Derivation
+     - Max
+     - Min
+   * - ``depth_*`` (in)
+     - top port, 450 ps input delay, through a port buffer below the tile
+     - 10 um
+     - 450 + 35 + 7
+     - 490
+     - 0
+   * - ``depth_ready`` (out)
+     - top port, 550 ps output delay, through a port buffer
+     - 10 um
+     - 550 + 35 + 7
+     - 590
+     - 0
+   * - ``xbar_request``, ``xbar_request_core`` (out)
+     - request mirror in the spine's middle
+     - 260 um
+     - 169 + 60
+     - 230
+     - 0
+   * - ``xbar_grant`` (in)
+     - grant register in the spine's middle
+     - 260 um
+     - 105 + 169
+     - 280
+     - 30
+   * - ``xbar_valid``, ``xbar_last``, ``xbar_data`` (out)
+     - warp link register of the farthest egress, through its 8:1 select
+     - 530 um
+     - 345 + 50 + 60
+     - 460
+     - 0
+   * - ``ring_in_*`` (in)
+     - ring register of the west tile, or for tile 0 the spine's last ring stage
+     - 70 um
+     - 105 + 46
+     - 150
+     - 30
+   * - ``ring_out_*`` (out)
+     - ring register of the east tile, or for tile 7 the spine's first ring stage
+     - 70 um
+     - 46 + 60
+     - 110
+     - 0
+   * - ``rst_n`` (in)
+     - reset register in the spine's middle, through one buffer to the eight tiles
+     - 260 um
+     - 105 + 169 + 30
+     - 300
+     - 30
+   * - ``tile_id`` (in)
+     - tie cells beside the west edge
+     - 0
+     - as ``ring_in_*``
+     - 150
+     - 0
+   * - ``scan_in`` (in)
+     - top port, 500 ps input delay, through a port buffer
+     - 50 um
+     - 500 + 35 + 33
+     - 570
+     - 0
+   * - ``scan_out`` (out)
+     - top port, 500 ps output delay, through a port buffer
+     - 50 um
+     - 500 + 35 + 33
+     - 570
+     - 0
+   * - ``scan_enable`` (in)
+     - top port through the spine
+     - 300 um
+     - timed in the flow only
+     - 400
+     - 0
+
+Minimum input delays from registers are the fastest clock-to-output at FF (about 36 ps), rounded down, and those from top ports and ties are 0.
+The beat path is the longest: the tile keeps 1000 - 460 - 30 = 510 ps for its output register and pin, which needs about 110 ps.
+
+Outline
+~~~~~~~
+
+The outline was sized once from the first synthesis of the full RTL (``WARP_QUEUE_DEPTH`` of 6) and is fixed in ``flow/pxd_tile/config.mk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - synthesized cells (13,776, of which 3,234 flops)
+     - 1,912
+   * - scan flops in place of plain ones (3,234 x 0.0729)
+     - 236
+   * - taps and end caps (917)
+     - 27
+   * - port buffers (529 ``BUFx2``) and repair
+     - 45
+   * - placed cells, as estimated for sizing
+     - 2,220
+
+At 52% utilization the core needs 4,270 um2, which at a height of 1.6 times the width is 51.68 x 82.62 um (957 sites by 306 rows, height/width 1.599).
+The die is 53.838 x 84.48 um.
+Its height is exactly 1,320 M6 tracks, so that the band pattern below fits the tile a whole number of times.
+The core lies 1.08 um inside the west, east and south edges, because rows start on a multiple of the row height (0.27 um), and 0.78 um inside the north edge.
+The row of eight tiles is then 486.7 um long with 8 um channels.
+
+Pins
+~~~~
+
+Pins are placed by ``flow/pxd_tile/pins.tcl`` on routing tracks, 2 um or more from the corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Order and reason
+   * - south
+     - M5
+     - ``depth_*``, ``scan_in``
+     - Quad by quad from west to east (coverage, primitive, position of lane 0, then lane 1 and so on), with ``depth_valid``, ``depth_end``, ``depth_config``, ``depth_ready`` and ``depth_tag`` between lanes 3 and 4. The rows enter from the port buffers below the tile. ``scan_in[k]`` sits about (2k + 1)/8 of the way along the edge, at the south end of chain k.
+   * - north
+     - M5
+     - ``clk``, ``rst_n``, ``scan_enable``, ``xbar_*``, ``scan_out``
+     - ``clk`` at the centre, where the top's branch arrives, with ``rst_n`` west and ``scan_enable`` east of it, since both come from the spine. ``xbar_data[69:0]``, ``xbar_request`` and ``xbar_request_core`` lie west of the clock, ``xbar_grant``, ``xbar_valid``, ``xbar_last`` and ``xbar_data[139:70]`` east. ``scan_out[k]`` sits about (2k + 1)/8 of the way along the edge, at the north end of chain k.
+   * - west
+     - M4
+     - ``ring_in_*``, ``tile_id``
+     - Every eighth M4 track (0.384 um), centred on the edge's midpoint, valid first. ``tile_id`` follows the ring, where the top's tie cells sit in the channel.
+   * - east
+     - M4
+     - ``ring_out_*``
+     - The same tracks as ``ring_in_*``, so that neighbouring tiles join by straight wires across the channel.
+
+M6 bands
+~~~~~~~~
+
+The top runs its beat buses along the row on M6 over the tiles, in horizontal bands that hold a third of the tile's M6 tracks.
+M6 tracks lie every 64 nm, 16 nm above the die's south edge.
+Counted from there, the pattern repeats every 120 tracks (7.68 um): tracks 40 to 79 of each period form a band, and the other 80 tracks belong to the tile.
+The tile holds 11 bands of 40 tracks, 440 of its 1,320 M6 tracks.
+A band was made 40 tracks tall so that each gap between bands holds one full-width supply strap of each net with room for signal tracks on both sides.
+
+In the tile's flow each band is a routing blockage that covers exactly the minimum-width wires on its tracks, from 16 nm below the first track to 16 nm above the last, so that the tile can still route on the tracks next to a band.
+Band k therefore spans y = 2.560 + 7.68k to 5.088 + 7.68k um from the die's south edge.
+In the tile's LEF, M6 is obstructed everywhere except the bands, with one minimum spacing (32 nm) kept clear on each side, so that the top's router sees the bands open and the rest closed.
+The top must place each tile with its origin a multiple of 192 nm (the M4 and M6 pitches) from its own die origin in y and of 48 nm in x, so that the band tracks and the pins lie on the top's tracks.
+
+Power grid
+~~~~~~~~~~
+
+The tile's grid has M1 and M2 rails on every row, pairs of M5 straps (120 nm wide, 72 nm apart, every 4.32 um, on M5 tracks), and M6 straps between the bands.
+Each gap between bands holds one VDD strap (track 20 of the period) and one VSS strap (track 100), each 288 nm wide and centred on its track, so VDD straps lie at 1.296 + 7.68k um and VSS straps at 6.416 + 7.68k um from the die's south edge.
+The M6 straps run across the core and are the tile's supply pins, on which the top lands its M7 straps.
+The 288 nm width is the one that the technology's wide M5 to M6 via rule covers, so each crossing takes a single full-width cut.
+
+Scan
+~~~~
+
+After the floorplan, ``flow/common/scan_swap.tcl`` replaces every ``DFFHQNx1`` to ``DFFHQNx3`` by the ``SDFH`` of the same drive and threshold voltage and joins every SE pin to ``scan_enable``.
+``DFFHQx4`` is kept out of synthesis because it has no scan equivalent.
+After global placement, ``flow/common/scan_stitch.tcl`` cuts the scan flops into four strips of equal count from west to east and stitches each strip, in bands of 5.4 um taken alternately west to east and east to west, from ``scan_in[k]`` on the south edge to ``scan_out[k]`` on the north edge.
+The tie on ``scan_out`` from the RTL is removed, and each scan port keeps a port buffer.
+``SDFH`` has only an inverted output, so every flop inverts the shifted data, and a chain of n flops inverts it n times.
+The chain order is written to ``scan_chains.rpt`` in the flow's reports.
+
+Flow
+~~~~
+
+The tile is built by ORFS with ``flow/pxd_tile/config.mk`` and the hooks beside it, from the repository's root.
+Each stage's database is kept, and each target reruns only from the stage whose inputs changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make tile-synth``
+     - ``1_synth.odb``, netlist and cell counts
+   * - ``make tile-floorplan``
+     - ``2_floorplan.odb`` with pins, scan flops, taps, grid and bands
+   * - ``make tile-place``
+     - ``3_place.odb``, globally placed with the chains stitched, repaired and legalized
+   * - ``make tile-timing``
+     - setup at SS and hold at FF in ``func`` on the placed tile
+   * - ``make tile-check``
+     - ``scripts/check_floorplan.tcl`` on the placed tile and the flow's settings
+   * - ``make tile-ci``
+     - the CI gate on the globally placed tile
+   * - ``make tile-abstract``
+     - ``build/pxd_tile/abstract/pxd_tile.lef`` and ``pxd_tile_slow.lib``, ``pxd_tile_fast.lib``, ``pxd_tile_typical.lib``
+
+Outputs are written under ``build/pxd_tile``.
+Every repair runs at both corners (``CORNERS = slow fast`` with the WC and BC libraries), and synthesis maps at WC.
+Cells are LVT, with SLVT allowed where repair needs it.
+``DONT_USE_CELLS`` is given on make's command line, because the platform sets it after the design's config.
+It adds ``DFFHQx4`` to the platform's list and drops ``SDF*``, so that the resizer can size the scan flops.
+After the clock tree, the flow's own repair is skipped, and ``flow/pxd_tile/post_cts.tcl`` reads the SDC again with ``clock_tree_built`` set before it repairs, so that port budgets count from the built tree.
+
+The CI gate fails on a constraint that matches nothing, an unconstrained endpoint, a misplaced macro or a supply pin off its net, with each of the three SDC files.
+OpenSTA passes no clock edge through an ICG whose SE is held at 1, so with the ``shift`` SDC it reports every register behind a clock gate as unconstrained.
+Unconstrained endpoints are therefore judged with the flow SDC, which leaves ``scan_enable`` free and so holds every shift path as well, and with ``func``.
+
+``scripts/check_floorplan.tcl`` holds the tile to these targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - utilization of the core by placed cells, taps included
+     - 52% within 3 points
+   * - core height over width
+     - 1.6 within 0.1
+   * - die and core
+     - as set in the config
+   * - pins
+     - on the sides and layers in the pin table, ``clk`` within 0.5 um of the north edge's centre
+   * - M6 bands
+     - a third of the M6 tracks (within 0.5%), each band across the whole die, no supply shape in a band
+   * - routing layers
+     - M2 to M6 in the config, no shape above M6
+   * - scan
+     - every flop an ``SDFH``, every SE pin fed from ``scan_enable`` through buffers, four chains from ``scan_in[k]`` to ``scan_out[k]`` holding every flop once

@@ -1,0 +1,64 @@
+FLOW_HOME ?= /opt/orfs/flow
+TILE_WORK ?= $(CURDIR)/build/pxd_tile
+TILE_RESULTS = $(TILE_WORK)/results/asap7/pxd_tile/base
+TILE_CONFIG = $(CURDIR)/flow/pxd_tile/config.mk
+TILE_RTL = $(foreach module,pxd_pkg pxd_clock_gate pxd_ring_node pxd_row_input pxd_tag_buffer pxd_scatter pxd_warp_queue pxd_tile,rtl/$(module).sv)
+
+# DONT_USE_CELLS goes on the command line because the platform sets it after
+# the design's config. DFFHQx4 is kept out because it has no scan equivalent,
+# and SDF* is allowed so that the resizer can size the scan flops.
+TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) NUM_CORES=8 DONT_USE_CELLS='$(TILE_DONT_USE)' $(TILE_ORFS_ARGS)
+
+.PHONY: tile-synth tile-floorplan tile-place tile-check tile-ci tile-timing tile-abstract
+
+tile-synth: $(TILE_RESULTS)/1_synth.odb
+tile-floorplan: $(TILE_RESULTS)/2_floorplan.odb
+tile-place: $(TILE_RESULTS)/3_place.odb
+
+# stages
+$(TILE_RESULTS)/1_synth.odb: $(TILE_RTL) $(TILE_CONFIG) constraints/pxd_tile.sdc
+	$(TILE_ORFS) clean_synth
+	$(TILE_ORFS) synth
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb $(addprefix flow/pxd_tile/,pins.tcl floorplan.tcl pdn.tcl bands.tcl) flow/common/scan_swap.tcl
+	$(TILE_ORFS) do-floorplan
+
+$(TILE_RESULTS)/3_3_place_gp.odb: $(TILE_RESULTS)/2_floorplan.odb flow/pxd_tile/global_place.tcl flow/common/scan_stitch.tcl
+	$(TILE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/3_3_place_gp.odb flow/pxd_tile/detail_place.tcl
+	$(TILE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# checks
+TILE_CHECK_DB ?= $(TILE_RESULTS)/3_place.odb
+
+tile-check: $(TILE_CHECK_DB)
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECK_DB=$(TILE_CHECK_DB)
+
+# With scan_enable held at 1, OpenSTA passes no clock edge through the ICG
+# cells and reports every register behind them as unconstrained, which the
+# sign-off timer does not. The flow SDC, with scan_enable free, holds every
+# shift path too, so shift mode is checked for names, macros and supplies.
+tile-ci: $(TILE_RESULTS)/3_3_place_gp.odb
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pxd_tile/ci.tcl RUN_LOG_NAME_STEM=ci_flow CI_SDC=$(CURDIR)/constraints/pxd_tile.sdc
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pxd_tile/ci.tcl RUN_LOG_NAME_STEM=ci_func CI_SDC=$(CURDIR)/constraints/pxd_tile.func.sdc
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pxd_tile/ci.tcl RUN_LOG_NAME_STEM=ci_shift CI_SDC=$(CURDIR)/constraints/pxd_tile.shift.sdc CI_ENDPOINTS=0
+
+# placed timing, setup at the slow corner and hold at the fast one
+TILE_REPORT_DB ?= $(TILE_RESULTS)/3_place.odb
+
+tile-timing: $(TILE_REPORT_DB)
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pxd_tile/report_timing.tcl RUN_LOG_NAME_STEM=timing_func REPORT_DB=$(TILE_REPORT_DB) REPORT_SDC=$(CURDIR)/constraints/pxd_tile.func.sdc
+
+# views for the top
+# Each Liberty view is written in a session with one corner loaded, because
+# with several the fast view takes the slow clock-to-output.
+TILE_ABSTRACT_DB = $(lastword $(wildcard $(addprefix $(TILE_RESULTS)/,3_place.odb 4_cts.odb 6_final.odb)))
+TILE_ABSTRACT = $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pxd_tile/abstract.tcl ABSTRACT_DB=$(TILE_ABSTRACT_DB) ABSTRACT_DIR=$(TILE_WORK)/abstract ABSTRACT_SDC=$(CURDIR)/constraints/pxd_tile.func.sdc
+
+tile-abstract: $(TILE_RESULTS)/3_place.odb
+	$(TILE_ABSTRACT) RUN_LOG_NAME_STEM=abstract_lef ABSTRACT_VIEW=lef
+	$(TILE_ABSTRACT) RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_VIEW=slow
+	$(TILE_ABSTRACT) RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_VIEW=fast
+	$(TILE_ABSTRACT) RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_VIEW=typical

@@ -1,0 +1,2 @@
+# supply pins of the repair buffers
+global_connect
