@@ -33,6 +33,7 @@
       "rtl/pxd_egress.sv",
       "rtl/pxd_top.sv",
       "tb/pxd_model_pkg.sv",
+      "tb/pxd_bench_pkg.sv",
       "tb/pxd_tb.sv"
     ],
     "inc": [],

@@ -21,7 +21,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "pxd_tb",
-    "files": ["tb/pxd_model_pkg.sv", "tb/pxd_tb.sv"],
+    "files": ["tb/pxd_model_pkg.sv", "tb/pxd_bench_pkg.sv", "tb/pxd_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,

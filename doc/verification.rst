@@ -1,0 +1,165 @@
+Verification
+============
+
+The top-level testbench ``pxd_tb`` instantiates ``pxd_top`` once, as ``dut``, and checks it at its ports against a reference model written from the interface specification.
+The same bench serves both levels.
+The tile configuration names ``dut.u_tile_0`` as the instance whose activity gives the tile's power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``tb/pxd_model_pkg.sv``
+     - Reference model: hash, assembly register, end marks, flushes, configuration registers and link enables, one model per tile
+   * - ``tb/pxd_bench_pkg.sv``
+     - Row generators, credit model, link monitor and scoreboard, and the twelve runs
+   * - ``tb/pxd_tb.sv``
+     - Clock, watchdog and the port connections
+   * - ``tests/cases/merge_rows.hex``
+     - Directed rows for the end-mark and merging cases, read with ``$readmemh``
+
+Every input changes at the falling edge of ``clk``, and every output is read just before the rising edge that samples it.
+Edge numbers in this document and in the bench's messages count rising edges from the start of the run, and edge 1 after a change of ``rst_n`` is the first rising edge after it, as in the interface specification.
+A run passes when its last line is ``BENCH PASS``.
+It prints ``ERROR`` with the edge for each failed check and ends with ``BENCH FAIL``, at the latest after 25 errors or 9000 edges.
+
+Reference model
+---------------
+
+The model takes each tile's accepted rows in order and applies the rules of the interface specification's sections Screen tile to core, Warp assembly and End marks.
+It gives each warp's 280 bits, its destination core and the row that issued it.
+A configuration row on tile 0 writes tile 0 at once, so the row held behind it sees the new value.
+The other nodes take the write when tile 0 raises ``depth_ready`` again, and until then the bench starts no screen tile on a tile that the write changes.
+
+The idle flush depends on when earlier warps were issued, which the ports do not show while a queue is backed up.
+The model therefore keeps two bounds on the idle count.
+The upper bound counts every idle cycle since the last screen-tile row.
+The lower bound counts only idle cycles after every earlier warp of the tile has been seen at its core and after any configuration round trip.
+A row is offered only while the bounds agree on whether the partial warp has been issued.
+A partial warp that reaches a core while the bounds still disagree is taken as the flush, and a partial warp that arrives while the upper bound is below ``flush_idle`` is an error.
+The flush run removes the uncertainty and checks the exact edge.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - Rule
+   * - Warp contents
+     - Each warp seen on link ``k`` from source tile ``t`` must equal the model's next warp for that pair, all 280 bits. Warps from different tiles may interleave freely.
+   * - Loss and repetition
+     - A warp that does not match fails. At the end every expected warp must have arrived, within a drain time-out.
+   * - Beats
+     - Beat 1 follows beat 0 on the same link at the next edge, with nothing else between. ``warp_data`` is zero while ``warp_valid`` is low.
+   * - Credits
+     - A beat 0 sampled at edge ``e`` needs a credit returned at edge ``e - 6`` or earlier that no earlier warp used. Returns count from edge 5 after ``rst_n`` rises.
+   * - Credit audit
+     - At the end each core returns no more credit and is sent exactly as many warps as it holds credits. All must arrive, so a lost credit fails.
+   * - Disabled links
+     - A link whose ``link_enable`` bit has been clear for a whole round trip must carry no beat.
+   * - Reset
+     - ``depth_ready`` and ``warp_valid`` are low from edge 7 after ``rst_n`` falls until edge 5 after it rises. At edge 6 after it rises every ``depth_ready`` is high.
+   * - Round trip
+     - After a configuration row accepted at edge ``c``, tile 0's ``depth_ready`` is low at edge ``c + 2`` and rises again within 80 edges. Two rows back to back take at least twice as long as one, less 3 edges, because one packet is on the ring at a time.
+
+No output is judged before edge 7 of the first reset.
+Around a reset the scoreboard keeps its expectations until edge 6 after ``rst_n`` falls, so a warp already granted may still arrive, and beat 0 alone is accepted in that window.
+Rows accepted before the reset has reached the tiles are not given to the model.
+
+Credits are returned by a model of each core's buffer.
+A core returns its initial credits from edge 5 after the reset and one credit for each warp that it receives, after a delay drawn for each run.
+A run may withhold a core's returns for a time.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 34 16
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``test=workload``
+     - Every tile streams screen tiles of 32 rows of four quads to its own core, with eight credits returned one edge after each warp.
+     - ``depth_ready`` stays high, and at least 32 quads a cycle arrive over 2000 edges. Prints ``quads_per_cycle``.
+     - R2, S1, Latency and throughput
+   * - ``test=latency``
+     - Isolated warps from each tile, all tiles at once to different cores, and on each tile a row that flushes a partial warp for one core and completes its own for another.
+     - Isolated warps arrive 7 edges after the completing row, the flushed warp 7 and the row's own warp 9. Prints ``warp_latency_cycles``.
+     - R1, Latency
+   * - ``test=virus``
+     - One four-quad row per tile, then fully covered rows, each a new screen tile on the tile's own core, with primitive IDs and positions complemented from row to row.
+     - Slots ``s`` and ``s + 4`` of every warp in the window are complements, and every tile issues at least 0.45 warps a cycle. Prints ``virus_start_ns`` and ``virus_end_ns``.
+     - R7, S3
+   * - ``test=random +seed=1``, ``+seed=2``
+     - Random screen tiles (1 to 18 rows, 0 to 8 quads a row) to random cores, random gaps, random credit delays and withheld credits, configuration rows inside tile 0's stream, and writes to every tile at quiet times.
+     - The checks of every run.
+     - Warp assembly, End marks, Crossbar and credits, Configuration
+   * - ``test=starved``
+     - Random traffic while three cores withhold every credit for 500 edges.
+     - Some tile holds ``depth_ready`` low for at least 50 edges, and nothing is lost once the credits return.
+     - Row format and acceptance
+   * - ``test=config``
+     - ``hash_mask`` and ``core_map`` writes on tile 0 inside a screen tile and right before a first row, two configuration rows back to back, merging off and on, ``flush_idle`` changes, writes to tile 3 alone and to every node, writes that change nothing, and a configuration row while tile 0 holds a partial warp.
+     - Started screen tiles keep their core and the held row takes the new hash. The partial warp held over a round trip arrives at edge ``r + flush_idle + 6`` or ``+ 7``, with ``r`` the edge at which ``depth_ready`` is seen high again.
+     - R10, S4, Configuration
+   * - ``test=reset``
+     - A minimum reset in traffic with a broadcast write on the ring, rows offered from the rise, credits returned at edges 3 and 5 and during reset, resets at four phases of a warp on the links, a 20-edge reset, and a reset after random traffic.
+     - The first row is accepted at edge 6. A core receives exactly one warp on the credit returned at edge 5, and none on credits returned in reset or at edge 3. Traffic after each reset uses reset values.
+     - R5, Reset
+   * - ``test=flush``
+     - On every tile at once, ``flush_idle`` of 1, 16 and 40, with gaps of ``flush_idle - 1`` and ``flush_idle`` idle cycles. Then on tile 0 a partial warp held over a round trip for 16 and 40.
+     - One idle cycle short keeps the rows in one warp. Exactly ``flush_idle`` idle cycles issue the partial warp before the next row, sampled at edge ``a + flush_idle + 8`` after the row accepted at ``a``. Cycles with ``depth_ready`` low do not count.
+     - R10, Warp assembly
+   * - ``test=tagbuffer``
+     - Single-row screen tiles of one and of no quad on every tile, with no credit for 260 edges, then 500 edges on a trickle of credits with screen tiles of several warps among them.
+     - ``depth_ready`` falls, no more than 18 screen tiles are accepted and unfinished (16 entries and the two row registers), and nothing is lost. Prints ``screen_tiles_in_flight``.
+     - T1, Row format and acceptance
+   * - ``test=cases``
+     - The rows of ``merge_rows.hex``, 32 rows of four quads on all tiles at once, back-to-back rows behind a flush-and-complete row on each tile, and on every core four tiles asking for it at one edge, three times.
+     - End-only warps for an end row with no quad at carry 0 and for empty screen tiles. Eight rows around a flush-and-complete row are taken within 9 edges. Grants for one core fall on every other edge, in round-robin order from the tile granted last.
+     - R3, R4, S1, End marks
+   * - ``test=links``
+     - Warps for core 6 queued behind no credit on tiles 2 and 3, then ``link_enable`` cleared for core 6. Then a busy link switched off and on, twice, once by a broadcast write.
+     - All 16 warps for core 6 are dropped, tiles 2 and 3 drain and other cores keep receiving. Warps are whole, the ones sent before a link is cut come first and the ones dropped before it returns come first.
+     - R6, S2, Crossbar and credits
+
+``merge_rows.hex`` holds one row a line as five hex fields, tile, gap before the row, end, tag and lane mask.
+The tag's bits 2:0 name the core under the reset configuration, and the coverage, primitive IDs and positions are drawn by the bench.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 25 40
+
+   * - Figure
+     - Run
+     - Meaning
+   * - ``quads_per_cycle``
+     - ``test=workload``
+     - Occupied slots of the warps whose beat 0 is sampled in a 2000-edge window, over all links, per edge
+   * - ``warp_latency_cycles``
+     - ``test=latency``
+     - Largest number of edges from the row that issues a warp to the core sampling beat 0
+   * - ``virus_start_ns``, ``virus_end_ns``
+     - ``test=virus``
+     - The 1000-edge window that gives the power
+   * - ``screen_tiles_in_flight``
+     - ``test=tagbuffer``
+     - Largest number of screen tiles of one tile whose first row was accepted and whose end mark had not yet reached its core
+
+Running
+-------
+
+``signoff run signoff/pxd_top.toml --only design,bench`` builds the bench with Verilator and runs every entry of the design file.
+A single run can be repeated from the project's root with the built binary and its plusargs, for example ``+test=random +seed=2 +period_ns=1``.
+``+trace`` adds one line per edge with the handshakes and credit returns.

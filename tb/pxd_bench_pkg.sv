@@ -1,0 +1,1744 @@
+package pxd_bench_pkg;
+  import pxd_model_pkg::*;
+
+  localparam int MAX_EDGES = 9000;
+  localparam int TAG_BUFFER_ENTRIES = 16;
+
+  typedef struct packed {
+    row_t row;
+    int   gap;
+  } stim_t;
+
+  typedef struct packed {
+    int core;
+    int tile;
+    int at_edge;
+    int cause_edge;
+    int order;
+    int kind;
+    int quads;
+    int ends;
+  } arrival_t;
+
+  typedef enum int {
+    STREAM_OFF,
+    STREAM_WORKLOAD,
+    STREAM_VIRUS,
+    STREAM_RANDOM,
+    STREAM_TINY,
+    STREAM_FULL_ROWS
+  } stream_e;
+
+  class pxd_bench;
+    // ports as seen before each rising edge, and as driven for it
+    logic [7:0]    depth_ready;
+    logic [7:0]    warp_valid;
+    logic [7:0]    warp_last;
+    logic [1119:0] warp_data;
+    logic          rst_n = 0;
+    logic [7:0]    depth_valid = 0;
+    logic [7:0]    depth_end = 0;
+    logic          depth_config = 0;
+    logic [63:0]   depth_tag = 0;
+    logic [255:0]  depth_coverage = 0;
+    logic [1279:0] depth_primitive = 0;
+    logic [511:0]  depth_position = 0;
+    logic [7:0]    credit_return = 0;
+    event          stepped;
+
+    // run control
+    string     test_name = "";
+    int        seed = 1;
+    int        edge_count = 0;
+    int        errors = 0;
+    int unsigned random_state = 32'h1234_5678;
+    pxd_model  model;
+
+    // reset
+    bit        rst_request = 0;
+    int        fall_edge = 1;
+    int        rise_edge = 0;
+    bit        live = 0;
+    int        live_from = 0;
+
+    // stimulus
+    stim_t     stim[TILES][$];
+    bit        head_started[TILES];
+    int        gap_left[TILES];
+    bit        hold[TILES];
+    bit        junk_idle = 0;
+    stream_e   stream[TILES];
+    int        stream_count[TILES];
+    int        stream_core[TILES];
+    bit        config_in_stream = 0;
+    bit        force_config = 0;
+    bit        tiny_with_long = 0;
+    bit        trace = 0;
+
+    // values for the coming edge
+    logic [7:0] ready_now;
+    logic [7:0] valid_next;
+    row_t       row_next[TILES];
+    logic [7:0] accepted;
+    logic [7:0] credit_next;
+    int         accept_edge[TILES];
+    int         rows_accepted[TILES];
+    int         first_rows[TILES];
+    int         ready_low_run[TILES];
+    int         ready_low_longest[TILES];
+
+    // configuration round trips
+    int        last_config_edge = 0;
+    int        config_close_edge = 0;
+    int        window_rows = 0;
+    int        single_trip = 0;
+    int        link_close_edge[CORES];
+
+    // warp links
+    bit           beat0_pending[CORES];
+    logic [139:0] beat0_data[CORES];
+    int           beat0_edge[CORES];
+    warp_t        expected[CORES][TILES][$];
+    int           join_epoch_sent[CORES][TILES];
+    int           warps_received[CORES];
+    int           end_marks_seen[TILES];
+    int           drops_retired[CORES];
+    int           matched[4];
+    bit           log_arrivals = 0;
+    arrival_t     arrivals[$];
+    int           window_start = 0;
+    int           window_end = 0;
+    longint       window_quads = 0;
+
+    // credits
+    int  init_credits[CORES];
+    int  return_delay_min = 1;
+    int  return_delay_max = 1;
+    int  return_chance = 100;
+    bit  credit_hold[CORES];
+    int  credit_due[CORES][$];
+    int  credit_forced[CORES][$];
+    int  credit_counted[CORES][$];
+    int  credits_matured[CORES];
+    int  credits_used[CORES];
+    int  credits_returned[CORES];
+
+    function new();
+      model = new();
+
+      rst_n = 0;
+      depth_valid = '0;
+      depth_end = '0;
+      depth_config = 0;
+      depth_tag = '0;
+      depth_coverage = '0;
+      depth_primitive = '0;
+      depth_position = '0;
+      credit_return = '0;
+      ready_now = '0;
+      valid_next = '0;
+      accepted = '0;
+      credit_next = '0;
+      for (int tile = 0; tile < TILES; tile++) begin
+        stim[tile].delete();
+        head_started[tile] = 0;
+        gap_left[tile] = 0;
+        hold[tile] = 0;
+        stream[tile] = STREAM_OFF;
+        stream_count[tile] = 0;
+        stream_core[tile] = tile;
+        row_next[tile] = '0;
+        accept_edge[tile] = 0;
+        rows_accepted[tile] = 0;
+        first_rows[tile] = 0;
+        ready_low_run[tile] = 0;
+        ready_low_longest[tile] = 0;
+        end_marks_seen[tile] = 0;
+      end
+      for (int core = 0; core < CORES; core++) begin
+        link_close_edge[core] = 0;
+        beat0_pending[core] = 0;
+        beat0_data[core] = '0;
+        beat0_edge[core] = 0;
+        warps_received[core] = 0;
+        drops_retired[core] = 0;
+        matched[core % 4] = 0;
+        init_credits[core] = 8;
+        credit_hold[core] = 0;
+        credits_matured[core] = 0;
+        credits_used[core] = 0;
+        credits_returned[core] = 0;
+        for (int tile = 0; tile < TILES; tile++)
+          join_epoch_sent[core][tile] = -1;
+      end
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      $display("ERROR edge %0d: %s", edge_count, message);
+    endfunction
+
+    function int unsigned rnd();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 17;
+      random_state ^= random_state << 5;
+      return random_state;
+    endfunction
+
+    function int between(int low, int high);
+      return low + int'(rnd() % (high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return int'(rnd() % 100) < percent;
+    endfunction
+
+    // row building
+
+    function logic [7:0] pick_lanes(int count);
+      logic [7:0] lanes;
+      int lane;
+      lanes = '0;
+      while ($countones(lanes) < count) begin
+        lane = between(0, LANES - 1);
+        lanes[lane] = 1;
+      end
+      return lanes;
+    endfunction
+
+    function row_t make_row(logic [7:0] tag, bit end_mark, logic [7:0] lanes);
+      row_t row;
+      row.config_row = 0;
+      row.end_mark = end_mark;
+      row.tag = tag;
+      for (int lane = 0; lane < LANES; lane++) begin
+        row.coverage[4*lane +: 4] = lanes[lane] ? 4'(between(1, 15)) : 4'h0;
+        row.primitive_id[20*lane +: 20] = 20'(rnd());
+        row.position[8*lane +: 8] = 8'(rnd());
+      end
+      return row;
+    endfunction
+
+    function row_t make_config(logic [15:0] address, logic [31:0] data);
+      row_t row;
+      row = make_row(8'(rnd()), 1'(rnd()), 8'(rnd()));
+      row.config_row = 1;
+      row.position[15:0] = address;
+      row.position[47:16] = data;
+      return row;
+    endfunction
+
+    function bit reaches(int tile, int core);
+      for (int tag = 0; tag < 256; tag++)
+        if (model.tiles[tile].core_of(8'(tag)) == core)
+          return 1;
+      return 0;
+    endfunction
+
+    function logic [7:0] tag_for(int tile, int core);
+      logic [7:0] tag;
+      int start;
+      start = between(0, 255);
+      for (int step = 0; step < 256; step++) begin
+        tag = 8'(start + step);
+        if (model.tiles[tile].core_of(tag) == core)
+          return tag;
+      end
+      fail($sformatf("no tag of tile %0d reaches core %0d", tile, core));
+      return 8'h00;
+    endfunction
+
+    function void push_row(int tile, row_t row, int gap);
+      stim_t item;
+      item.row = row;
+      item.gap = gap;
+      stim[tile].push_back(item);
+    endfunction
+
+    function void push_tile_rows(int tile, logic [7:0] tag, int rows, int quads, int gap);
+      for (int index = 0; index < rows; index++)
+        push_row(tile, make_row(tag, index == rows - 1, pick_lanes(quads)), index == 0 ? gap : 0);
+    endfunction
+
+    // rows from a file, {tile, gap, end, tag, lanes} in 1, 2, 1, 2 and 2 hex digits
+    function void load_rows(string path, int tile);
+      logic [31:0] words[256];
+      for (int index = 0; index < 256; index++)
+        words[index] = '1;
+      $readmemh(path, words);
+      for (int index = 0; index < 256 && words[index] != '1; index++)
+        if (int'(words[index][31:28]) == tile)
+          push_row(tile, make_row(words[index][15:8], words[index][16], words[index][7:0]), int'(words[index][27:20]));
+    endfunction
+
+    function int random_quads();
+      int pick;
+      pick = between(0, 99);
+      if (pick < 8)
+        return 0;
+      if (pick < 55)
+        return between(1, 4);
+      return between(5, 8);
+    endfunction
+
+    function int random_gap();
+      int pick;
+      pick = between(0, 99);
+      if (pick < 70)
+        return 0;
+      if (pick < 88)
+        return between(1, 3);
+      if (pick < 96)
+        return between(4, 12);
+      return between(18, 45);
+    endfunction
+
+    function row_t random_tile_config();
+      logic [11:0] register;
+      logic [31:0] data;
+      case (between(0, 6))
+        0: register = REG_HASH_MASK0;
+        1: register = REG_HASH_MASK1;
+        2: register = REG_HASH_MASK2;
+        3: register = REG_CORE_MAP;
+        4: register = REG_FLUSH_IDLE;
+        5: register = REG_MERGE_ENABLE;
+        default: register = 12'h7F0;
+      endcase
+      data = rnd();
+      if (register == REG_FLUSH_IDLE)
+        data = 32'(between(0, 40));
+      return make_config({4'd0, register}, data);
+    endfunction
+
+    // streams refill a tile's queue as it empties
+
+    function void refill(int tile);
+      int rows;
+      int quads;
+      logic [7:0] tag;
+      row_t row;
+      logic [19:0] flip;
+
+      if (stim[tile].size() > 0)
+        return;
+      case (stream[tile])
+        STREAM_WORKLOAD: begin
+          push_tile_rows(tile, {5'(rnd()), 3'(stream_core[tile])}, 32, 4, 0);
+          stream_count[tile]++;
+        end
+        STREAM_VIRUS: begin
+          flip = stream_count[tile][0] ? 20'hFFFFF : 20'h00000;
+          row.config_row = 0;
+          row.end_mark = 1;
+          row.tag = {5'(tile * 5 + 9) ^ 5'(flip), 3'(stream_core[tile])};
+          for (int lane = 0; lane < LANES; lane++) begin
+            row.coverage[4*lane +: 4] = 4'hF;
+            row.primitive_id[20*lane +: 20] = (20'h5A3C6 + 20'(tile * 4099 + (lane % 4) * 257)) ^ flip;
+            row.position[8*lane +: 8] = (8'(8'h93 + tile * 37 + (lane % 4) * 19)) ^ flip[7:0];
+          end
+          push_row(tile, row, 0);
+          stream_count[tile]++;
+        end
+        STREAM_RANDOM: begin
+          if (tile == 0 && config_in_stream && chance(6))
+            push_row(0, random_tile_config(), random_gap());
+          tag = 8'(rnd());
+          rows = chance(10) ? between(7, 18) : between(1, 6);
+          for (int index = 0; index < rows; index++) begin
+            quads = random_quads();
+            push_row(tile, make_row(tag, index == rows - 1, pick_lanes(quads)), random_gap());
+            if (tile == 0 && config_in_stream && index < rows - 1 && chance(3))
+              push_row(0, random_tile_config(), random_gap());
+          end
+          stream_count[tile]++;
+        end
+        STREAM_TINY: begin
+          tag = {5'(rnd()), 3'(stream_core[tile])};
+          if (tiny_with_long && stream_count[tile] % 6 == 5)
+            push_tile_rows(tile, tag, between(2, 7), 8, 0);
+          else
+            push_row(tile, make_row(tag, 1, pick_lanes(stream_count[tile] % 2 == 0 ? 1 : 0)), 0);
+          stream_count[tile]++;
+        end
+        STREAM_FULL_ROWS: begin
+          tag = tag_for(tile, stream_core[tile]);
+          push_row(tile, make_row(tag, 1, 8'hFF), 0);
+          stream_count[tile]++;
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // Hold a row while the idle flush could still go either way, and a first
+    // row while a ring write may not have reached its tile. Tile 0 takes a
+    // tile write only while its queue cannot be full, so no earlier row waits.
+
+    function bit may_offer(int tile, row_t row);
+      if (row.config_row) begin
+        if (tile != 0)
+          return 0;
+        if (force_config || row.position[15:12] == NODE_SPINE)
+          return 1;
+        return model.tiles[0].undelivered <= 2 && model.tiles[0].flush_state() != FLUSH_UNKNOWN;
+      end
+      if (model.tiles[tile].flush_state() == FLUSH_UNKNOWN)
+        return 0;
+      if (!model.tiles[tile].open && model.tiles[tile].settling)
+        return 0;
+      return 1;
+    endfunction
+
+    // link monitor
+
+    function void retire(int core, int tile, int count);
+      for (int index = 0; index < count; index++)
+        void'(expected[core][tile].pop_front());
+    endfunction
+
+    function int find_match(int core, int source, logic [WARP_BITS-1:0] bits);
+      for (int index = 0; index < expected[core][source].size(); index++) begin
+        if (expected[core][source][index].bits == bits)
+          return index;
+        if (expected[core][source][index].fate == FATE_SEND)
+          return -1;
+      end
+      return -1;
+    endfunction
+
+    function void collect(int tile);
+      warp_t warp;
+      while (model.tiles[tile].issued.size() > 0) begin
+        warp = model.tiles[tile].issued.pop_front();
+        expected[warp.core][tile].push_back(warp);
+      end
+    endfunction
+
+    function void warp_arrived(int core, logic [WARP_BITS-1:0] bits, int at_edge, bit reset_window);
+      int source;
+      int found;
+      warp_t entry;
+      arrival_t arrival;
+      logic [23:0] header;
+
+      header = warp_header(bits);
+      source = int'(header[2:0]);
+      found = find_match(core, source, bits);
+
+      // A partial warp that arrives before the bench is sure of the idle
+      // count shows that the tile has flushed.
+      if (found < 0 && live && !reset_window && model.tiles[source].flush_state() == FLUSH_UNKNOWN &&
+          model.tiles[source].a_core == core) begin
+        model.tiles[source].flush_idle_partial(at_edge - 8);
+        collect(source);
+        found = find_match(core, source, bits);
+      end
+
+      if (found < 0) begin
+        if (expected[core][source].size() > 0) begin
+          fail($sformatf("core %0d tile %0d warp differs\n  seen     %s\n  expected %s", core, source,
+                         warp_text(bits), warp_text(expected[core][source][0].bits)));
+          if (expected[core][source][0].fate == FATE_SEND && live && !reset_window)
+            model.tiles[source].delivered(at_edge);
+          void'(expected[core][source].pop_front());
+        end else
+          fail($sformatf("core %0d tile %0d unexpected warp %s", core, source, warp_text(bits)));
+        return;
+      end
+
+      entry = expected[core][source][found];
+      for (int index = 0; index < found; index++) begin
+        if (entry.fate == FATE_CUT && expected[core][source][index].fate == FATE_CUT &&
+            expected[core][source][index].epoch == entry.epoch)
+          fail($sformatf("core %0d tile %0d warp sent after a warp of the same link change was dropped", core, source));
+        if (expected[core][source][index].fate == FATE_JOIN &&
+            join_epoch_sent[core][source] == expected[core][source][index].epoch)
+          fail($sformatf("core %0d tile %0d warp dropped after the link was seen enabled", core, source));
+      end
+      drops_retired[core] += found;
+      retire(core, source, found + 1);
+      if (entry.fate == FATE_JOIN)
+        join_epoch_sent[core][source] = entry.epoch;
+      if (entry.fate == FATE_SEND && live && !reset_window)
+        model.tiles[source].delivered(at_edge);
+
+      matched[int'(entry.kind)]++;
+      if (stream[source] == STREAM_VIRUS && at_edge >= window_start && at_edge < window_end)
+        for (int slot = 0; slot < 4; slot++)
+          if (warp_slot(bits, slot)[27:0] != ~warp_slot(bits, slot + 4)[27:0])
+            fail($sformatf("virus warp of tile %0d: slots %0d and %0d are not complements", source, slot, slot + 4));
+      end_marks_seen[source] += entry.ends;
+      if (at_edge >= window_start && at_edge < window_end)
+        window_quads += entry.quads;
+      if (log_arrivals) begin
+        arrival.core = core;
+        arrival.tile = source;
+        arrival.at_edge = at_edge;
+        arrival.cause_edge = entry.cause_edge;
+        arrival.order = entry.order;
+        arrival.kind = int'(entry.kind);
+        arrival.quads = entry.quads;
+        arrival.ends = entry.ends;
+        arrivals.push_back(arrival);
+      end
+    endfunction
+
+    function void take_credit(int core, int at_edge);
+      // A credit returned at edge r is in the count from r + 1, so it can
+      // serve a grant at r + 2 and a beat 0 sampled at r + 6.
+      while (credit_counted[core].size() > 0 && credit_counted[core][0] <= at_edge - 6) begin
+        void'(credit_counted[core].pop_front());
+        credits_matured[core]++;
+      end
+      if (credits_matured[core] - credits_used[core] < 1)
+        fail($sformatf("core %0d beat 0 without a credit (returned by edge %0d: %0d, used %0d)", core, at_edge - 6,
+                       credits_matured[core], credits_used[core]));
+      credits_used[core]++;
+    endfunction
+
+    function void schedule_return(int core, int at_edge);
+      credit_due[core].push_back(at_edge + between(return_delay_min, return_delay_max));
+      credit_due[core].sort();
+    endfunction
+
+    function void monitor();
+      bit reset_window;
+      bit valid;
+      bit last;
+      logic [139:0] data;
+
+      // a gate-level run starts from a random state that the first reset clears by edge 6
+      if (edge_count < 7)
+        return;
+      reset_window = edge_count >= fall_edge + 1 && edge_count <= fall_edge + 5;
+      for (int core = 0; core < CORES; core++) begin
+        valid = warp_valid[core];
+        last = warp_last[core];
+        data = warp_data[140*core +: 140];
+        if (!valid && data != '0)
+          fail($sformatf("core %0d warp_data not zero while warp_valid is low", core));
+        if (!valid) begin
+          if (beat0_pending[core] && !reset_window)
+            fail($sformatf("core %0d beat 1 missing after beat 0 at edge %0d", core, beat0_edge[core]));
+          beat0_pending[core] = 0;
+          continue;
+        end
+        if (!last) begin
+          if (beat0_pending[core] && !reset_window)
+            fail($sformatf("core %0d beat 0 follows beat 0", core));
+          if (model.link_off(core) && edge_count > link_close_edge[core] + 8)
+            fail($sformatf("core %0d beat on a disabled link", core));
+          if (!reset_window)
+            take_credit(core, edge_count);
+          beat0_pending[core] = 1;
+          beat0_data[core] = data;
+          beat0_edge[core] = edge_count;
+          warps_received[core]++;
+        end else begin
+          if (!beat0_pending[core])
+            fail($sformatf("core %0d beat 1 without beat 0", core));
+          else begin
+            warp_arrived(core, {data, beat0_data[core]}, beat0_edge[core], reset_window);
+            if (!reset_window && live)
+              schedule_return(core, edge_count);
+          end
+          beat0_pending[core] = 0;
+        end
+      end
+    endfunction
+
+    // reset rules at the ports
+
+    function void check_ports();
+      bit resetting;
+      if (edge_count < fall_edge + 6)
+        return;
+      resetting = rise_edge <= fall_edge || edge_count <= rise_edge + 4;
+      if (resetting) begin
+        if (depth_ready != '0)
+          fail($sformatf("depth_ready %02h during reset", depth_ready));
+        if (warp_valid != '0)
+          fail($sformatf("warp_valid %02h during reset", warp_valid));
+      end else if (edge_count == rise_edge + 5) begin
+        if (depth_ready != 8'hFF)
+          fail($sformatf("depth_ready %02h at edge 6 after reset, expected ff", depth_ready));
+        if (warp_valid != '0)
+          fail($sformatf("warp_valid %02h at edge 6 after reset", warp_valid));
+      end
+    endfunction
+
+    function void apply_reset();
+      if (rst_request == rst_n)
+        return;
+      if (!rst_request) begin
+        fall_edge = edge_count;
+        live = 0;
+        model.reset();
+        for (int core = 0; core < CORES; core++) begin
+          credit_due[core].delete();
+          credit_hold[core] = 0;
+        end
+      end else begin
+        rise_edge = edge_count;
+        live = 1;
+        live_from = fall_edge + 6 > rise_edge ? fall_edge + 6 : rise_edge;
+        model.reset();
+        last_config_edge = 0;
+        for (int core = 0; core < CORES; core++) begin
+          link_close_edge[core] = 0;
+          for (int index = 0; index < init_credits[core]; index++)
+            credit_due[core].push_back(rise_edge + 4);
+        end
+      end
+    endfunction
+
+    function void clear_after_reset();
+      if (edge_count != fall_edge + 6)
+        return;
+      for (int core = 0; core < CORES; core++) begin
+        for (int tile = 0; tile < TILES; tile++) begin
+          expected[core][tile].delete();
+          join_epoch_sent[core][tile] = -1;
+        end
+        beat0_pending[core] = 0;
+        credit_counted[core].delete();
+        credits_matured[core] = 0;
+        credits_used[core] = 0;
+        credits_returned[core] = 0;
+      end
+    endfunction
+
+    function void credits();
+      bit counts;
+      counts = rst_request && rise_edge > fall_edge && edge_count >= rise_edge + 4;
+      for (int core = 0; core < CORES; core++) begin
+        credit_next[core] = 0;
+        if (credit_forced[core].size() > 0 && credit_forced[core][0] <= edge_count) begin
+          void'(credit_forced[core].pop_front());
+          credit_next[core] = 1;
+        end else if (live && !credit_hold[core] && credit_due[core].size() > 0 && credit_due[core][0] <= edge_count &&
+                     counts && chance(return_chance)) begin
+          void'(credit_due[core].pop_front());
+          credit_next[core] = 1;
+        end
+        if (credit_next[core] && counts) begin
+          credits_returned[core]++;
+          credit_counted[core].push_back(edge_count);
+          if (credits_returned[core] - credits_used[core] > 63)
+            fail($sformatf("bench returned more than 63 credits to core %0d", core));
+        end
+      end
+    endfunction
+
+    function void generate_rows();
+      row_t junk;
+      for (int tile = 0; tile < TILES; tile++) begin
+        refill(tile);
+        valid_next[tile] = 0;
+        if (junk_idle) begin
+          junk = make_row(8'(rnd()), 1'(rnd()), 8'(rnd()));
+          junk.config_row = 1'(rnd());
+          row_next[tile] = junk;
+        end else
+          row_next[tile] = '0;
+        if (stim[tile].size() > 0 && !hold[tile]) begin
+          if (!head_started[tile]) begin
+            head_started[tile] = 1;
+            gap_left[tile] = stim[tile][0].gap;
+          end
+          if (gap_left[tile] > 0)
+            gap_left[tile]--;
+          else if (may_offer(tile, stim[tile][0].row)) begin
+            valid_next[tile] = 1;
+            row_next[tile] = stim[tile][0].row;
+          end
+        end
+        accepted[tile] = valid_next[tile] && ready_now[tile];
+        if (accepted[tile]) begin
+          void'(stim[tile].pop_front());
+          head_started[tile] = 0;
+        end
+        if (ready_now[tile] || !rst_n)
+          ready_low_run[tile] = 0;
+        else begin
+          ready_low_run[tile]++;
+          if (ready_low_run[tile] > ready_low_longest[tile])
+            ready_low_longest[tile] = ready_low_run[tile];
+        end
+      end
+    endfunction
+
+    function void convert_link(int core, bit value);
+      for (int tile = 0; tile < TILES; tile++)
+        for (int index = 0; index < expected[core][tile].size(); index++)
+          if (expected[core][tile][index].fate == FATE_SEND) begin
+            expected[core][tile][index].fate = value ? FATE_JOIN : FATE_CUT;
+            expected[core][tile][index].epoch = model.link_epoch[core];
+            model.tiles[tile].undelivered--;
+          end
+    endfunction
+
+    function void update_model();
+      row_t row;
+      // A short reset reaches the tiles after rst_n rises, and rows taken
+      // before then are cleared with them.
+      if (!live || edge_count < live_from)
+        return;
+
+      for (int tile = 0; tile < TILES; tile++) begin
+        row = row_next[tile];
+        if (accepted[tile]) begin
+          accept_edge[tile] = edge_count;
+          rows_accepted[tile]++;
+          if (tile == 0 && row.config_row) begin
+            if (!model.window_open)
+              window_rows = 0;
+            window_rows++;
+            model.config_row(row, edge_count);
+            last_config_edge = edge_count;
+          end else begin
+            if (!model.tiles[tile].open)
+              first_rows[tile]++;
+            model.tiles[tile].accept_row(row, edge_count);
+          end
+        end else if (ready_now[tile] && !valid_next[tile])
+          model.tiles[tile].idle_edge(edge_count);
+        if (model.tiles[tile].fault != "") begin
+          fail(model.tiles[tile].fault);
+          model.tiles[tile].fault = "";
+        end
+      end
+
+      // round trip on tile 0
+      if (model.window_open && edge_count >= last_config_edge + 2) begin
+        if (edge_count == last_config_edge + 2 && ready_now[0])
+          fail("tile 0 depth_ready high at the second edge after a configuration row");
+        if (ready_now[0] || edge_count > last_config_edge + 80) begin
+          if (!ready_now[0])
+            fail("configuration round trip did not end within 80 edges");
+          // one packet on the ring at a time: a second row waits for the first to return
+          if (window_rows == 1)
+            single_trip = edge_count - model.window_start;
+          else if (single_trip > 0 && edge_count - model.window_start < window_rows * single_trip - 3)
+            fail($sformatf("%0d configuration rows came back after %0d edges, one alone takes %0d", window_rows,
+                           edge_count - model.window_start, single_trip));
+          model.close_window(edge_count);
+          config_close_edge = edge_count;
+          for (int core = 0; core < CORES; core++)
+            link_close_edge[core] = edge_count;
+        end
+      end
+
+      for (int tile = 0; tile < TILES; tile++) begin
+        if (model.tiles[tile].flush_state() == FLUSH_DUE)
+          model.tiles[tile].flush_idle_partial(edge_count);
+        collect(tile);
+      end
+
+      while (model.link_change_core.size() > 0) begin
+        convert_link(model.link_change_core[0], model.link_change_value[0]);
+        void'(model.link_change_core.pop_front());
+        void'(model.link_change_value.pop_front());
+      end
+    endfunction
+
+    function void drive();
+      rst_n = rst_request;
+      depth_valid = valid_next;
+      depth_config = row_next[0].config_row;
+      for (int tile = 0; tile < TILES; tile++) begin
+        depth_end[tile] = row_next[tile].end_mark;
+        depth_tag[8*tile +: 8] = row_next[tile].tag;
+        depth_coverage[32*tile +: 32] = row_next[tile].coverage;
+        depth_primitive[160*tile +: 160] = row_next[tile].primitive_id;
+        depth_position[64*tile +: 64] = row_next[tile].position;
+      end
+      credit_return = credit_next;
+    endfunction
+
+    // Every edge is prepared before it rises, and tests run once the bench is done with it.
+    function void tick();
+      edge_count++;
+      ready_now = depth_ready;
+      apply_reset();
+      check_ports();
+      clear_after_reset();
+      monitor();
+      credits();
+      generate_rows();
+      update_model();
+      drive();
+      if (trace)
+        $display("edge %0d rst %0d ready %02h valid %02h accepted %02h credit %02h warp_valid %02h warp_last %02h",
+                 edge_count, rst_n, ready_now, valid_next, accepted, credit_next, warp_valid, warp_last);
+      if (errors > 25 || edge_count > MAX_EDGES) begin
+        if (edge_count > MAX_EDGES)
+          fail("watchdog: edge limit reached");
+        $display("BENCH FAIL");
+        $finish;
+      end
+      ->stepped;
+    endfunction
+
+    task step();
+      @(stepped);
+    endtask
+
+    task cycles(int count);
+      repeat (count) step();
+    endtask
+
+    // run helpers
+
+    function bit tile_quiet(int tile);
+      if (stim[tile].size() > 0 || stream[tile] != STREAM_OFF)
+        return 0;
+      if (model.tiles[tile].fill != 0 || model.tiles[tile].undelivered != 0)
+        return 0;
+      return 1;
+    endfunction
+
+    function bit all_quiet();
+      for (int tile = 0; tile < TILES; tile++)
+        if (!tile_quiet(tile))
+          return 0;
+      for (int core = 0; core < CORES; core++)
+        if (beat0_pending[core])
+          return 0;
+      return !model.window_open;
+    endfunction
+
+    task stop_streams();
+      for (int tile = 0; tile < TILES; tile++)
+        stream[tile] = STREAM_OFF;
+    endtask
+
+    task drain(int limit);
+      int start;
+      start = edge_count;
+      stop_streams();
+      while (!all_quiet()) begin
+        if (edge_count - start > limit) begin
+          for (int tile = 0; tile < TILES; tile++)
+            if (!tile_quiet(tile))
+              fail($sformatf("drain timeout: tile %0d rows %0d fill %0d undelivered %0d ready %0d", tile,
+                             stim[tile].size(), model.tiles[tile].fill, model.tiles[tile].undelivered,
+                             ready_now[tile]));
+          for (int core = 0; core < CORES; core++)
+            for (int tile = 0; tile < TILES; tile++)
+              if (expected[core][tile].size() > 0)
+                fail($sformatf("drain timeout: core %0d tile %0d still expects %0d warps, first %s", core, tile,
+                               expected[core][tile].size(), warp_text(expected[core][tile][0].bits)));
+          return;
+        end
+        step();
+      end
+      cycles(12);
+    endtask
+
+    // hold some tiles and wait until their queues are empty
+    task quiesce(logic [7:0] tiles, int limit);
+      int start;
+      bit busy;
+      start = edge_count;
+      for (int tile = 0; tile < TILES; tile++)
+        if (tiles[tile])
+          hold[tile] = 1;
+      do begin
+        step();
+        busy = 0;
+        for (int tile = 0; tile < TILES; tile++)
+          if (tiles[tile] && (model.tiles[tile].undelivered != 0 || edge_count < accept_edge[tile] + 3))
+            busy = 1;
+        if (edge_count - start > limit) begin
+          fail($sformatf("quiesce of tiles %02h timed out", tiles));
+          busy = 0;
+        end
+      end while (busy);
+    endtask
+
+    task release_all();
+      for (int tile = 0; tile < TILES; tile++)
+        hold[tile] = 0;
+    endtask
+
+    task wait_window(int limit);
+      int start;
+      start = edge_count;
+      while (model.window_open && edge_count - start < limit)
+        step();
+      if (model.window_open)
+        fail("configuration window did not close");
+    endtask
+
+    task wait_stim(int tile, int limit);
+      int start;
+      start = edge_count;
+      while (stim[tile].size() > 0 && edge_count - start < limit)
+        step();
+      if (stim[tile].size() > 0)
+        fail($sformatf("tile %0d rows not taken within %0d edges", tile, limit));
+    endtask
+
+    // a configuration write that waits for its round trip
+    task write_config(logic [3:0] node, logic [11:0] register, logic [31:0] data);
+      bit held;
+      held = hold[0];
+      hold[0] = 0;
+      push_row(0, make_config({node, register}, data), 0);
+      wait_stim(0, 400);
+      cycles(1);
+      wait_window(200);
+      hold[0] = held;
+    endtask
+
+    task start_run(int credits_each);
+      for (int core = 0; core < CORES; core++)
+        init_credits[core] = credits_each;
+      rst_request = 0;
+      cycles(8);
+      rst_request = 1;
+      cycles(6);
+    endtask
+
+    // Spend every credit that a core holds, so that a lost credit leaves a warp behind.
+    task audit_credits();
+      int owed[CORES];
+      int taken_before[CORES];
+      int tile;
+      int start;
+      bit waiting;
+
+      for (int core = 0; core < CORES; core++)
+        credit_hold[core] = 1;
+      cycles(4);
+      for (int core = 0; core < CORES; core++) begin
+        owed[core] = credits_returned[core] - credits_used[core];
+        taken_before[core] = warps_received[core];
+        if (!model.link_enable[core])
+          continue;
+        for (int index = 0; index < owed[core]; index++) begin
+          tile = -1;
+          for (int offset = 0; offset < TILES && tile < 0; offset++)
+            if (!model.tiles[(core + index + offset) % TILES].open && reaches((core + index + offset) % TILES, core))
+              tile = (core + index + offset) % TILES;
+          if (tile < 0) begin
+            $display("credit audit: no tile reaches core %0d", core);
+            owed[core] = 0;
+            break;
+          end
+          push_row(tile, make_row(tag_for(tile, core), 1, 8'hFF), 0);
+        end
+      end
+      start = edge_count;
+      do begin
+        step();
+        waiting = 0;
+        for (int core = 0; core < CORES; core++)
+          if (model.link_enable[core] && warps_received[core] - taken_before[core] < owed[core])
+            waiting = 1;
+      end while (waiting && edge_count - start < 300);
+      for (int core = 0; core < CORES; core++)
+        if (model.link_enable[core] && warps_received[core] - taken_before[core] != owed[core])
+          fail($sformatf("credit audit: core %0d took %0d warps for %0d credits", core,
+                         warps_received[core] - taken_before[core], owed[core]));
+      for (int core = 0; core < CORES; core++)
+        credit_hold[core] = 0;
+      drain(300);
+    endtask
+
+    task finish_run(int limit);
+      int rows;
+      int drops;
+      drain(limit);
+      audit_credits();
+      cycles(10);
+      rows = 0;
+      drops = 0;
+      for (int tile = 0; tile < TILES; tile++)
+        rows += rows_accepted[tile];
+      for (int core = 0; core < CORES; core++)
+        drops += drops_retired[core];
+      $display("checked %0d rows, warps: %0d full, %0d flushed by a row, %0d flushed when idle, %0d end-only, %0d dropped",
+               rows, matched[0], matched[1], matched[2], matched[3], drops);
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL");
+      $finish;
+    endtask
+
+    // runs
+
+    task run_workload();
+      bit ready_dropped;
+      start_run(8);
+      for (int tile = 0; tile < TILES; tile++) begin
+        stream_core[tile] = tile;
+        stream[tile] = STREAM_WORKLOAD;
+      end
+      cycles(120);
+      window_start = edge_count;
+      window_end = edge_count + 2000;
+      ready_dropped = 0;
+      while (edge_count < window_end) begin
+        step();
+        if (ready_now != 8'hFF)
+          ready_dropped = 1;
+      end
+      stop_streams();
+      cycles(30);
+      $display("FIGURE quads_per_cycle %0.4f", real'(window_quads) / real'(window_end - window_start));
+      if (ready_dropped)
+        fail("depth_ready fell during the workload window");
+      if (window_quads < 32 * (window_end - window_start))
+        fail($sformatf("workload delivered %0d quads in %0d edges, below 32 a cycle", window_quads,
+                       window_end - window_start));
+      finish_run(400);
+    endtask
+
+    task wait_arrivals(int count, int limit);
+      int start;
+      start = edge_count;
+      while (arrivals.size() < count && edge_count - start < limit)
+        step();
+      if (arrivals.size() < count)
+        fail($sformatf("expected %0d warps, saw %0d", count, arrivals.size()));
+    endtask
+
+    task run_latency();
+      int largest;
+      int latency;
+      int core;
+      start_run(8);
+      log_arrivals = 1;
+      largest = 0;
+
+      // isolated warps, one tile at a time and all together
+      for (int tile = 0; tile < TILES; tile++) begin
+        arrivals.delete();
+        push_row(tile, make_row(tag_for(tile, tile), 1, 8'hFF), 0);
+        push_tile_rows(tile, tag_for(tile, (tile + 3) % CORES), 2, 4, 6);
+        wait_arrivals(2, 60);
+        cycles(8);
+        foreach (arrivals[index]) begin
+          latency = arrivals[index].at_edge - arrivals[index].cause_edge;
+          if (latency != 7)
+            fail($sformatf("isolated warp of tile %0d: latency %0d edges, expected 7", tile, latency));
+          if (latency > largest)
+            largest = latency;
+        end
+      end
+      arrivals.delete();
+      for (int tile = 0; tile < TILES; tile++)
+        push_row(tile, make_row(tag_for(tile, (tile + 5) % CORES), 1, 8'hFF), 0);
+      wait_arrivals(8, 60);
+      foreach (arrivals[index]) begin
+        latency = arrivals[index].at_edge - arrivals[index].cause_edge;
+        if (latency != 7)
+          fail($sformatf("isolated warp of tile %0d with all tiles busy: latency %0d, expected 7",
+                         arrivals[index].tile, latency));
+      end
+      cycles(10);
+
+      // a row that flushes a partial warp for one core and completes its own for another
+      for (int tile = 0; tile < TILES; tile++) begin
+        arrivals.delete();
+        core = (tile + 2) % CORES;
+        push_row(tile, make_row(tag_for(tile, core), 1, pick_lanes(3)), 0);
+        push_row(tile, make_row(tag_for(tile, (core + 1) % CORES), 1, 8'hFF), 0);
+        wait_arrivals(2, 60);
+        cycles(8);
+        foreach (arrivals[index]) begin
+          latency = arrivals[index].at_edge - arrivals[index].cause_edge;
+          if (arrivals[index].order == 0 && latency != 7)
+            fail($sformatf("flushed warp of tile %0d: latency %0d, expected 7", tile, latency));
+          if (arrivals[index].order == 1 && latency != 9)
+            fail($sformatf("flush-and-complete warp of tile %0d: latency %0d, expected 9", tile, latency));
+          if (latency > largest)
+            largest = latency;
+        end
+      end
+      $display("FIGURE warp_latency_cycles %0d", largest);
+      if (largest > 10)
+        fail($sformatf("warp latency %0d over the bound of 10", largest));
+      log_arrivals = 0;
+      finish_run(300);
+    endtask
+
+    task run_virus();
+      int received;
+      start_run(8);
+      // a half-full row per tile, so that every later row spans two warps
+      for (int tile = 0; tile < TILES; tile++) begin
+        stream_core[tile] = tile;
+        push_row(tile, make_row({5'h0A, 3'(tile)}, 1, 8'h0F), 0);
+      end
+      cycles(4);
+      for (int tile = 0; tile < TILES; tile++)
+        stream[tile] = STREAM_VIRUS;
+      cycles(60);
+      window_start = edge_count;
+      window_end = edge_count + 1000;
+      received = 0;
+      for (int core = 0; core < CORES; core++)
+        received -= warps_received[core];
+      $display("FIGURE virus_start_ns %0.3f", $realtime);
+      while (edge_count < window_end)
+        step();
+      $display("FIGURE virus_end_ns %0.3f", $realtime);
+      for (int core = 0; core < CORES; core++)
+        received += warps_received[core];
+      $display("virus: %0d warps in %0d edges", received, window_end - window_start);
+      if (received < 8 * 450)
+        fail("virus run fell below one warp every two cycles per tile");
+      stop_streams();
+      finish_run(400);
+    endtask
+
+    task run_random();
+      start_run(0);
+      junk_idle = 1;
+      for (int core = 0; core < CORES; core++)
+        init_credits[core] = between(2, 12);
+      // reset again with the drawn credits
+      rst_request = 0;
+      cycles(4);
+      rst_request = 1;
+      cycles(6);
+      return_delay_min = 1;
+      return_delay_max = 14;
+      return_chance = 80;
+      config_in_stream = 1;
+      for (int tile = 0; tile < TILES; tile++)
+        stream[tile] = STREAM_RANDOM;
+
+      for (int phase = 0; phase < 3; phase++) begin
+        for (int burst = 0; burst < 4; burst++) begin
+          cycles(between(120, 220));
+          credit_hold[between(0, CORES - 1)] = 1;
+          if (chance(50))
+            stream[between(0, TILES - 1)] = STREAM_OFF;
+          cycles(between(20, 70));
+          for (int core = 0; core < CORES; core++)
+            credit_hold[core] = 0;
+          for (int tile = 0; tile < TILES; tile++)
+            stream[tile] = STREAM_RANDOM;
+        end
+        // a write for every tile at a quiet time
+        if (phase < 2) begin
+          stop_streams();
+          quiesce(8'hFF, 600);
+          case (between(0, 3))
+            0: write_config(NODE_ALL, REG_CORE_MAP, 32'(rnd()));
+            1: write_config(NODE_ALL, REG_HASH_MASK1, 32'(rnd()));
+            2: write_config(NODE_ALL, REG_MERGE_ENABLE, 32'(rnd()));
+            default: write_config(4'(between(1, 7)), REG_FLUSH_IDLE, 32'(between(1, 30)));
+          endcase
+          release_all();
+          for (int tile = 0; tile < TILES; tile++)
+            stream[tile] = STREAM_RANDOM;
+        end
+      end
+      config_in_stream = 0;
+      finish_run(1500);
+    endtask
+
+    task run_starved();
+      bit starved_tiles_blocked;
+      start_run(4);
+      return_delay_min = 1;
+      return_delay_max = 6;
+      junk_idle = 1;
+      for (int tile = 0; tile < TILES; tile++)
+        stream[tile] = STREAM_RANDOM;
+      cycles(100);
+      credit_hold[1] = 1;
+      credit_hold[4] = 1;
+      credit_hold[6] = 1;
+      for (int tile = 0; tile < TILES; tile++)
+        ready_low_longest[tile] = 0;
+      cycles(500);
+      starved_tiles_blocked = 0;
+      for (int tile = 0; tile < TILES; tile++)
+        if (ready_low_longest[tile] >= 50)
+          starved_tiles_blocked = 1;
+      if (!starved_tiles_blocked)
+        fail("no tile held depth_ready low for 50 edges while credits were withheld");
+      credit_hold[1] = 0;
+      credit_hold[4] = 0;
+      cycles(150);
+      credit_hold[6] = 0;
+      cycles(200);
+      finish_run(1500);
+    endtask
+
+    task run_config();
+      logic [7:0] tag;
+      int close_edge;
+      int flush_edge;
+      start_run(8);
+      log_arrivals = 1;
+      for (int tile = 1; tile < TILES; tile++)
+        stream[tile] = STREAM_RANDOM;
+
+      // hash change on tile 0 inside a screen tile and right before a first row
+      tag = 8'h5B;
+      push_row(0, make_row(tag, 0, pick_lanes(3)), 0);
+      push_row(0, make_config(16'h0000, 32'h0000_0080), 0);
+      push_row(0, make_row(tag, 0, pick_lanes(4)), 0);
+      push_row(0, make_row(tag, 1, pick_lanes(5)), 0);
+      wait_stim(0, 200);
+      push_row(0, make_config(16'h0003, 32'h0005_3977), 0);
+      push_row(0, make_row(8'h81, 1, pick_lanes(6)), 0);
+      wait_stim(0, 200);
+      cycles(1);
+      wait_window(100);
+      cycles(30);
+
+      // two configuration rows back to back, then a first row
+      push_row(0, make_config(16'h0001, 32'h0000_0011), 0);
+      push_row(0, make_config(16'h0002, 32'h0000_0046), 0);
+      push_row(0, make_row(8'h3C, 1, pick_lanes(8)), 0);
+      push_tile_rows(0, 8'hC3, 3, 5, 0);
+      wait_stim(0, 300);
+      cycles(1);
+      wait_window(100);
+      cycles(20);
+
+      // merging off and on again on tile 0
+      write_config(4'd0, REG_MERGE_ENABLE, 32'h0);
+      tag = tag_for(0, 2);
+      push_row(0, make_row(tag, 1, pick_lanes(3)), 0);
+      push_row(0, make_row(tag_for(0, 2), 1, pick_lanes(2)), 0);
+      push_row(0, make_row(tag_for(0, 2), 1, pick_lanes(7)), 0);
+      wait_stim(0, 100);
+      write_config(4'd0, REG_MERGE_ENABLE, 32'hFFFF_FFFE);
+      write_config(4'd0, REG_MERGE_ENABLE, 32'h1);
+      push_row(0, make_row(tag_for(0, 4), 1, pick_lanes(3)), 0);
+      push_row(0, make_row(tag_for(0, 4), 1, pick_lanes(2)), 0);
+      push_row(0, make_row(tag_for(0, 4), 1, pick_lanes(7)), 0);
+      wait_stim(0, 100);
+      cycles(30);
+
+      // flush_idle on tile 0
+      write_config(4'd0, REG_FLUSH_IDLE, 32'd4);
+      push_row(0, make_row(tag_for(0, 6), 1, pick_lanes(3)), 0);
+      push_row(0, make_row(tag_for(0, 6), 1, pick_lanes(2)), 9);
+      wait_stim(0, 100);
+      cycles(30);
+      write_config(4'd0, REG_FLUSH_IDLE, 32'd30);
+      push_row(0, make_row(tag_for(0, 6), 1, pick_lanes(3)), 0);
+      push_row(0, make_row(tag_for(0, 6), 1, pick_lanes(2)), 12);
+      wait_stim(0, 100);
+      cycles(60);
+      write_config(4'd0, REG_FLUSH_IDLE, 32'd0);
+      write_config(4'd0, REG_FLUSH_IDLE, 32'h0000_0110);
+
+      // writes that change nothing: another node, a missing register, the same link mask
+      write_config(4'd9, REG_HASH_MASK0, 32'h0000_00FF);
+      write_config(4'd0, 12'h7FF, 32'hFFFF_FFFF);
+      write_config(NODE_SPINE, REG_LINK_ENABLE, 32'h0000_00FF);
+      write_config(NODE_SPINE, REG_HASH_MASK0, 32'h0000_00FF);
+
+      // a write to tile 3 alone while tile 3 is held
+      stream[3] = STREAM_OFF;
+      quiesce(8'h08, 400);
+      write_config(4'd3, REG_HASH_MASK1, 32'h0000_0021);
+      write_config(4'd3, REG_CORE_MAP, 32'h0087_31D5);
+      release_all();
+      stream[3] = STREAM_RANDOM;
+      cycles(150);
+
+      // broadcast writes with every tile held
+      stop_streams();
+      quiesce(8'hFF, 600);
+      write_config(NODE_ALL, REG_CORE_MAP, 32'h00D6_7443);
+      write_config(NODE_ALL, REG_HASH_MASK2, 32'h0000_0090);
+      write_config(NODE_ALL, REG_FLUSH_IDLE, 32'd10);
+      release_all();
+      for (int tile = 1; tile < TILES; tile++)
+        stream[tile] = STREAM_RANDOM;
+      cycles(200);
+
+      // partial warp held over a round trip
+      drain(600);
+      arrivals.delete();
+      push_row(0, make_row(tag_for(0, 5), 1, pick_lanes(3)), 0);
+      push_row(0, make_config(16'h0000, {24'h0, model.tiles[0].hash_mask[0]}), 0);
+      wait_stim(0, 50);
+      cycles(1);
+      wait_window(100);
+      close_edge = config_close_edge;
+      wait_arrivals(1, 100);
+      if (arrivals.size() > 0) begin
+        flush_edge = arrivals[0].at_edge;
+        if (flush_edge < close_edge + 10 + 6 || flush_edge > close_edge + 10 + 7)
+          fail($sformatf("partial warp held over a round trip sampled at edge %0d, expected %0d or %0d", flush_edge,
+                         close_edge + 16, close_edge + 17));
+      end
+      log_arrivals = 0;
+      finish_run(800);
+    endtask
+
+    task push_held_rows(int rows);
+      for (int tile = 0; tile < TILES; tile++)
+        for (int index = 0; index < rows; index++)
+          push_row(tile, make_row(tag_for(tile, tile), 1, 8'hFF), 0);
+    endtask
+
+    task reset_now(int low_edges);
+      rst_request = 0;
+      cycles(low_edges);
+      rst_request = 1;
+    endtask
+
+    task run_reset();
+      int start;
+      int got[CORES];
+      start_run(6);
+      junk_idle = 1;
+      return_delay_min = 1;
+      return_delay_max = 8;
+
+      // minimum reset in traffic, with a broadcast write on the ring
+      for (int tile = 0; tile < TILES; tile++)
+        stream[tile] = STREAM_RANDOM;
+      cycles(300);
+      force_config = 1;
+      stream[0] = STREAM_OFF;
+      stim[0].delete();
+      head_started[0] = 0;
+      push_row(0, make_config({NODE_ALL, REG_HASH_MASK0}, 32'h0000_0003), 0);
+      cycles(6);
+      force_config = 0;
+      stop_streams();
+      rst_request = 0;
+      for (int tile = 0; tile < TILES; tile++) begin
+        stim[tile].delete();
+        head_started[tile] = 0;
+      end
+      cycles(4);
+
+      // rows offered from the release: each tile takes its first one at edge 6,
+      // and a core has only the credit returned at edge 5
+      for (int core = 0; core < CORES; core++)
+        init_credits[core] = 0;
+      push_held_rows(3);
+      for (int core = 0; core < CORES; core++)
+        credit_hold[core] = 1;
+      rst_request = 1;
+      start = edge_count + 1;
+      for (int core = 0; core < CORES; core++) begin
+        credit_forced[core].push_back(start + 2);
+        credit_forced[core].push_back(start + 4);
+      end
+      for (int offset = 0; offset < 6; offset++) begin
+        step();
+        for (int tile = 0; tile < TILES; tile++)
+          if (accepted[tile] && edge_count >= fall_edge + 6 && edge_count != start + 5)
+            fail($sformatf("tile %0d took a row at edge %0d after reset, expected edge 6", tile, edge_count - start + 1));
+      end
+      for (int tile = 0; tile < TILES; tile++)
+        if (accept_edge[tile] != start + 5)
+          fail($sformatf("tile %0d did not take its first row at edge 6 after reset", tile));
+      for (int core = 0; core < CORES; core++)
+        got[core] = warps_received[core];
+      cycles(60);
+      for (int core = 0; core < CORES; core++)
+        if (warps_received[core] - got[core] != 1)
+          fail($sformatf("core %0d received %0d warps on the credit returned at edge 5, expected 1", core,
+                         warps_received[core] - got[core]));
+      for (int core = 0; core < CORES; core++) begin
+        credit_hold[core] = 0;
+        for (int index = 0; index < 6; index++)
+          credit_due[core].push_back(edge_count);
+      end
+      drain(200);
+      for (int core = 0; core < CORES; core++)
+        got[core] = warps_received[core];
+
+      // credits returned while in reset are ignored
+      rst_request = 0;
+      for (int core = 0; core < CORES; core++)
+        for (int offset = 1; offset <= 8; offset++)
+          credit_forced[core].push_back(edge_count + offset);
+      cycles(8);
+      for (int core = 0; core < CORES; core++) begin
+        init_credits[core] = 0;
+        credit_hold[core] = 1;
+        credit_forced[core].push_back(edge_count + 5);
+      end
+      rst_request = 1;
+      push_held_rows(2);
+      for (int tile = 0; tile < TILES; tile++)
+        head_started[tile] = 0;
+      cycles(70);
+      for (int core = 0; core < CORES; core++)
+        if (warps_received[core] - got[core] != 1)
+          fail($sformatf("core %0d took %0d warps after a reset with credits returned in reset, expected 1",
+                         core, warps_received[core] - got[core]));
+      for (int core = 0; core < CORES; core++) begin
+        credit_hold[core] = 0;
+        for (int index = 0; index < 5; index++)
+          credit_due[core].push_back(edge_count);
+      end
+      drain(200);
+
+      // resets at each phase of a warp on the links
+      for (int core = 0; core < CORES; core++)
+        init_credits[core] = 8;
+      for (int phase = 0; phase < 4; phase++) begin
+        for (int tile = 0; tile < TILES; tile++) begin
+          stream_core[tile] = (tile + phase) % CORES;
+          stream[tile] = STREAM_FULL_ROWS;
+        end
+        cycles(40);
+        while (!(warp_valid[0] && !warp_last[0]))
+          step();
+        cycles(phase);
+        reset_now(phase == 3 ? 20 : 4);
+        stop_streams();
+        for (int tile = 0; tile < TILES; tile++) begin
+          stim[tile].delete();
+          head_started[tile] = 0;
+        end
+        cycles(12);
+      end
+
+      // random traffic, then a reset from the state it leaves
+      for (int tile = 0; tile < TILES; tile++)
+        stream[tile] = STREAM_RANDOM;
+      cycles(200);
+      stop_streams();
+      reset_now(5);
+      for (int tile = 0; tile < TILES; tile++) begin
+        stim[tile].delete();
+        head_started[tile] = 0;
+      end
+      cycles(10);
+      for (int tile = 0; tile < TILES; tile++)
+        stream[tile] = STREAM_RANDOM;
+      cycles(200);
+      finish_run(1000);
+    endtask
+
+    task run_flush();
+      int values[3] = '{1, 16, 40};
+      int value;
+      int close_edge;
+      int tile;
+      start_run(8);
+      log_arrivals = 1;
+
+      // every tile at once, each to its own core
+      foreach (values[index]) begin
+        value = values[index];
+        write_config(NODE_ALL, REG_FLUSH_IDLE, 32'(value));
+
+        // one idle cycle short
+        arrivals.delete();
+        for (int tile = 0; tile < TILES; tile++) begin
+          push_row(tile, make_row(tag_for(tile, tile), 0, pick_lanes(3)), 0);
+          push_row(tile, make_row(8'h00, 1, pick_lanes(2)), value - 1);
+        end
+        for (int tile = 0; tile < TILES; tile++)
+          wait_stim(tile, 200);
+        wait_arrivals(TILES, 100);
+        foreach (arrivals[index]) begin
+          tile = arrivals[index].tile;
+          if (arrivals[index].quads != 5)
+            fail($sformatf("flush_idle %0d: %0d idle cycles flushed the partial warp of tile %0d", value, value - 1,
+                           tile));
+          else if (arrivals[index].at_edge != accept_edge[tile] + value + 8)
+            fail($sformatf("flush_idle %0d: partial warp of tile %0d sampled at edge %0d, expected %0d", value, tile,
+                           arrivals[index].at_edge, accept_edge[tile] + value + 8));
+        end
+        cycles(10);
+
+        // exactly flush_idle idle cycles
+        arrivals.delete();
+        for (int tile = 0; tile < TILES; tile++) begin
+          push_row(tile, make_row(tag_for(tile, tile), 1, pick_lanes(3)), 0);
+          push_row(tile, make_row(tag_for(tile, tile), 1, pick_lanes(2)), value);
+        end
+        for (int tile = 0; tile < TILES; tile++)
+          wait_stim(tile, 200);
+        wait_arrivals(2 * TILES, 100);
+        for (int tile = 0; tile < TILES; tile++)
+          foreach (arrivals[index])
+            if (arrivals[index].tile == tile) begin
+              if (arrivals[index].quads != 3)
+                fail($sformatf("flush_idle %0d: tile %0d kept its partial warp after %0d idle cycles", value, tile,
+                               value));
+              else if (arrivals[index].at_edge != accept_edge[tile] + 7)
+                fail($sformatf("flush_idle %0d: partial warp of tile %0d sampled at edge %0d, expected %0d", value,
+                               tile, arrivals[index].at_edge, accept_edge[tile] + 7));
+              break;
+            end
+        cycles(10);
+      end
+
+      // depth_ready low over a round trip
+      foreach (values[index]) begin
+        if (values[index] == 1)
+          continue;
+        value = values[index];
+        write_config(4'd0, REG_FLUSH_IDLE, 32'(value));
+        arrivals.delete();
+        push_row(0, make_row(tag_for(0, 3), 1, pick_lanes(2)), 0);
+        push_row(0, make_config({NODE_SPINE, REG_LINK_ENABLE}, 32'hFF), 0);
+        wait_stim(0, 50);
+        cycles(1);
+        wait_window(100);
+        close_edge = config_close_edge;
+        wait_arrivals(1, 120);
+        if (arrivals.size() > 0 && (arrivals[0].at_edge < close_edge + value + 6 || arrivals[0].at_edge > close_edge + value + 7))
+          fail($sformatf("flush_idle %0d over a round trip: partial sampled at edge %0d, expected %0d or %0d", value,
+                         arrivals[0].at_edge, close_edge + value + 6, close_edge + value + 7));
+        cycles(10);
+      end
+
+      log_arrivals = 0;
+      write_config(NODE_ALL, REG_FLUSH_IDLE, 32'd16);
+      finish_run(300);
+    endtask
+
+    task run_tagbuffer();
+      int peak[TILES];
+      int in_flight;
+      int largest;
+      start_run(0);
+      for (int tile = 0; tile < TILES; tile++) begin
+        stream_core[tile] = tile;
+        stream[tile] = STREAM_TINY;
+        peak[tile] = 0;
+      end
+      repeat (260) begin
+        step();
+        for (int tile = 0; tile < TILES; tile++) begin
+          in_flight = first_rows[tile] - end_marks_seen[tile];
+          if (in_flight > peak[tile])
+            peak[tile] = in_flight;
+          if (in_flight > TAG_BUFFER_ENTRIES + 2)
+            fail($sformatf("tile %0d took %0d screen tiles with its tag buffer full", tile, in_flight));
+        end
+      end
+      for (int tile = 0; tile < TILES; tile++)
+        if (ready_now[tile])
+          fail($sformatf("tile %0d still ready with no credit on its core", tile));
+
+      // keep the tag buffers nearly full on a trickle of credits, with screen
+      // tiles of several warps among the small ones
+      tiny_with_long = 1;
+      return_chance = 12;
+      for (int core = 0; core < CORES; core++)
+        for (int index = 0; index < 3; index++)
+          credit_due[core].push_back(edge_count);
+      repeat (500) begin
+        step();
+        for (int tile = 0; tile < TILES; tile++) begin
+          in_flight = first_rows[tile] - end_marks_seen[tile];
+          if (in_flight > TAG_BUFFER_ENTRIES + 2)
+            fail($sformatf("tile %0d took %0d screen tiles with its tag buffer full", tile, in_flight));
+        end
+      end
+      stop_streams();
+      tiny_with_long = 0;
+      return_chance = 100;
+      for (int core = 0; core < CORES; core++)
+        for (int index = 0; index < 10; index++)
+          credit_due[core].push_back(edge_count);
+      cycles(100);
+      largest = 0;
+      for (int tile = 0; tile < TILES; tile++)
+        if (peak[tile] > largest)
+          largest = peak[tile];
+      $display("FIGURE screen_tiles_in_flight %0d", largest);
+      finish_run(400);
+    endtask
+
+    task run_cases();
+      int start;
+      int order[$];
+      int expect_order[$];
+      int last_tile;
+      int descents;
+      start_run(8);
+      last_tile = 0;
+      log_arrivals = 1;
+
+      load_rows("tests/cases/merge_rows.hex", 1);
+      wait_stim(1, 100);
+      cycles(40);
+
+      // 32 rows of 4 quads from carry 0 on every tile at once
+      for (int tile = 0; tile < TILES; tile++)
+        push_tile_rows(tile, tag_for(tile, tile), 32, 4, 0);
+      start = edge_count;
+      wait_stim(0, 100);
+      for (int tile = 0; tile < TILES; tile++)
+        if (accept_edge[tile] > start + 32)
+          fail($sformatf("tile %0d took 32 rows of 4 quads in %0d edges", tile, accept_edge[tile] - start + 1));
+      cycles(40);
+
+      // back-to-back rows behind a flush-and-complete row, one tile at a time
+      for (int tile = 0; tile < TILES; tile++) begin
+        push_row(tile, make_row(tag_for(tile, (tile + 1) % CORES), 1, pick_lanes(3)), 0);
+        push_row(tile, make_row(tag_for(tile, (tile + 2) % CORES), 0, 8'hFF), 0);
+        for (int index = 0; index < 6; index++)
+          push_row(tile, make_row(8'h00, index == 5, pick_lanes(4)), 0);
+        start = edge_count;
+        wait_stim(tile, 40);
+        if (accept_edge[tile] > start + 9)
+          fail($sformatf("tile %0d needed %0d edges for 8 rows around a flush-and-complete row", tile,
+                         accept_edge[tile] - start));
+        cycles(12);
+      end
+      cycles(20);
+
+      load_rows("tests/cases/merge_rows.hex", 4);
+      wait_stim(4, 100);
+      cycles(60);
+
+      // Round robin on every core. Four tiles ask for the core at one edge, three
+      // times, and the order is known from the second round on.
+      for (int core = 0; core < CORES; core++)
+        for (int round = 0; round < 3; round++) begin
+          arrivals.delete();
+          order.delete();
+          for (int offset = 0; offset < TILES; offset++)
+            if (round == 0 ? (offset < 4) : round == 1 ? (offset == 1 || offset == 2 || offset == 5 || offset == 6) :
+                (offset == 0 || offset == 3 || offset == 4 || offset == 7))
+              push_row((core + offset) % TILES, make_row(tag_for((core + offset) % TILES, core), 1, 8'hFF), 0);
+          wait_arrivals(4, 60);
+          cycles(4);
+          for (int index = 0; index < arrivals.size(); index++) begin
+            order.push_back(arrivals[index].tile);
+            if (index > 0 && arrivals[index].at_edge != arrivals[index - 1].at_edge + 2)
+              fail($sformatf("round robin: core %0d sampled beats 0 at edges %0d and %0d", core,
+                             arrivals[index - 1].at_edge, arrivals[index].at_edge));
+          end
+          if (order.size() == 4) begin
+            expect_order.delete();
+            for (int offset = 1; offset <= TILES; offset++)
+              for (int index = 0; index < 4; index++)
+                if (order[index] == (last_tile + offset) % TILES)
+                  expect_order.push_back(order[index]);
+            if (round == 0) begin
+              descents = 0;
+              for (int index = 1; index < 4; index++)
+                if (order[index] < order[index - 1])
+                  descents++;
+              if (descents > 1 || (descents == 1 && order[3] > order[0]))
+                fail($sformatf("round robin: core %0d order %0d %0d %0d %0d is not a rotation", core, order[0],
+                               order[1], order[2], order[3]));
+            end else if (order != expect_order)
+              fail($sformatf("round robin on core %0d after tile %0d: order %0d %0d %0d %0d, expected %0d %0d %0d %0d",
+                             core, last_tile, order[0], order[1], order[2], order[3], expect_order[0],
+                             expect_order[1], expect_order[2], expect_order[3]));
+            last_tile = order[3];
+          end
+          cycles(4);
+        end
+      log_arrivals = 0;
+      finish_run(400);
+    endtask
+
+    task run_links();
+      int drops;
+      int taken_before;
+      start_run(8);
+      for (int core = 0; core < CORES; core++)
+        init_credits[core] = 8;
+      init_credits[6] = 0;
+      rst_request = 0;
+      cycles(4);
+      rst_request = 1;
+      cycles(6);
+
+      // warps for core 6 queue behind a link with no credit
+      stream_core[0] = 0;
+      stream[0] = STREAM_FULL_ROWS;
+      for (int tile = 2; tile <= 3; tile++)
+        for (int index = 0; index < 12; index++)
+          push_row(tile, make_row(tag_for(tile, index % 3 == 2 ? tile : 6), 1, 8'hFF), 0);
+      cycles(50);
+      if (ready_now[2] || ready_now[3])
+        fail("tiles 2 and 3 still ready with core 6 blocked");
+      taken_before = warps_received[6];
+      write_config(NODE_SPINE, REG_LINK_ENABLE, 32'h0000_00BF);
+      cycles(60);
+      if (stim[2].size() > 0 || stim[3].size() > 0)
+        fail("tiles 2 and 3 did not drain behind the disabled link");
+      drops = 0;
+      for (int tile = 0; tile < TILES; tile++) begin
+        drops += expected[6][tile].size();
+        for (int index = 0; index < expected[6][tile].size(); index++)
+          if (expected[6][tile][index].fate == FATE_SEND)
+            fail("a warp for the disabled core is still expected");
+        retire(6, tile, expected[6][tile].size());
+      end
+      if (drops != 16 || warps_received[6] != taken_before)
+        fail($sformatf("core 6 disabled: %0d warps dropped, expected 16, %0d received", drops,
+                       warps_received[6] - taken_before));
+      drops_retired[6] += drops;
+      stream[0] = STREAM_OFF;
+      drain(200);
+      write_config(NODE_ALL, REG_LINK_ENABLE, 32'h0000_00FF);
+      for (int index = 0; index < 8; index++)
+        credit_due[6].push_back(edge_count);
+      for (int tile = 2; tile <= 3; tile++)
+        for (int index = 0; index < 4; index++)
+          push_row(tile, make_row(tag_for(tile, 6), 1, 8'hFF), 0);
+      cycles(40);
+
+      // Switch a busy link off and on. Some warp is always between grant and egress.
+      for (int tile = 4; tile <= 6; tile++) begin
+        stream_core[tile] = 1;
+        stream[tile] = STREAM_FULL_ROWS;
+      end
+      stream_core[0] = 0;
+      stream[0] = STREAM_FULL_ROWS;
+      cycles(40);
+      write_config(NODE_SPINE, REG_LINK_ENABLE, 32'h0000_00FD);
+      cycles(50);
+      write_config(NODE_SPINE, REG_LINK_ENABLE, 32'h0000_00FF);
+      cycles(50);
+      write_config(NODE_ALL, REG_LINK_ENABLE, 32'h0000_00FD);
+      cycles(30);
+      write_config(NODE_SPINE, REG_LINK_ENABLE, 32'h0000_00FF);
+      cycles(40);
+      stop_streams();
+      finish_run(400);
+    endtask
+
+    task run();
+      void'($value$plusargs("test=%s", test_name));
+      void'($value$plusargs("seed=%d", seed));
+      trace = $test$plusargs("trace");
+      random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
+      if (random_state == 0)
+        random_state = 1;
+      case (test_name)
+        "workload": run_workload();
+        "latency": run_latency();
+        "virus": run_virus();
+        "random": run_random();
+        "starved": run_starved();
+        "config": run_config();
+        "reset": run_reset();
+        "flush": run_flush();
+        "tagbuffer": run_tagbuffer();
+        "cases": run_cases();
+        "links": run_links();
+        default: begin
+          $display("ERROR unknown test '%s'", test_name);
+          $display("BENCH FAIL");
+          $finish;
+        end
+      endcase
+    endtask
+  endclass
+
+endpackage
