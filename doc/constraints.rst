@@ -279,3 +279,238 @@ Unconstrained endpoints are therefore judged with the flow SDC, which leaves ``s
      - M2 to M6 in the config, no shape above M6
    * - scan
      - every flop an ``SDFH``, every SE pin fed from ``scan_enable`` through buffers, four chains from ``scan_in[k]`` to ``scan_out[k]`` holding every flop once
+
+Top
+---
+
+The top is constrained by constraints/pxd_top.func.sdc and constraints/pxd_top.shift.sdc.
+Each file stands alone, because the flow copies the SDC into its results before reading it.
+The flow times the top with the ``func`` file, in which the scan shift paths are timed as well (a scan input is checked whatever ``scan_enable`` holds), so hold repair covers both modes.
+
+Clock
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - ``scan_enable``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``func``
+     - 1000 ps
+     - 0
+     - 30 ps
+     - 8 ps
+   * - ``shift``
+     - 10000 ps
+     - 1
+     - 30 ps
+     - 8 ps
+
+On-chip variation is covered by derates of 0.95 (early) and 1.05 (late) on every cell and net delay.
+The tile instances are timed by their own slow and fast views, so they need no extra derate.
+
+Boundary
+~~~~~~~~
+
+Every port of the top meets a port buffer of the neighbouring block, so the same buffer is assumed on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Condition
+     - Value
+   * - ``clk``
+     - driving cell
+     - ``BUFx4_ASAP7_75t_L``
+   * - every other input
+     - driving cell
+     - ``BUFx2_ASAP7_75t_L``
+   * - every output
+     - load
+     - 4 fF
+
+The load is the input of a ``BUFx2_ASAP7_75t_L`` (0.52 fF) at the end of about 20 um of M5 (0.17 fF/um), rounded up to 4 fF.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every budget counts from the mean clock arrival at the top's own registers, as ``at_mean_arrival clk`` gives it, so the outside logic sees the same reference whatever the tree's insertion delay.
+The registers inside the tile instances are not in that mean.
+The ``-min`` delay is 0 on every port, so the block alone meets hold against a neighbour whose clock-to-output is zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - ``func`` max
+     - ``shift`` max
+   * - ``depth_valid``, ``depth_end``, ``depth_config``, ``depth_tag``, ``depth_coverage``, ``depth_primitive``, ``depth_position``
+     - in
+     - 450 ps
+     - 4500 ps
+   * - ``depth_ready``
+     - out
+     - 550 ps
+     - 5500 ps
+   * - ``credit_return``
+     - in
+     - 500 ps
+     - 5000 ps
+   * - ``warp_valid``, ``warp_last``, ``warp_data``
+     - out
+     - 550 ps
+     - 5500 ps
+   * - ``scan_in``
+     - in
+     - 500 ps
+     - 5000 ps
+   * - ``scan_out``
+     - out
+     - 500 ps
+     - 5000 ps
+
+The ``func`` budgets of the depth-pass and shader-core links are the specification's.
+``depth_ready`` is a registered output that travels back to the depth unit beside the row it paces, so it takes the warp links' output budget.
+In ``shift`` the same links carry no data, but their paths are still timed.
+The neighbours shift at the same 100 MHz and split the cycle with the block as they do in ``func``, so each link keeps its ``func`` share of the period: 45% for rows, 50% for credits and 55% for outputs.
+The scan ports join the test controller or a neighbouring block's chain, which is given the other half of the cycle, so they take 50% of the period in both modes.
+
+Each budget leaves the top a short path of its own.
+A depth-link port is placed straight below the tile pin that it feeds, so its path is one port buffer and a few micrometres of M5.
+A warp-link port is placed above its egress, whose output register lies in the north part of the spine.
+
+Reset
+~~~~~
+
+``rst_n`` is asynchronous and is sampled only by the first stage of the reset synchronizer ``u_reset_sync``.
+Its delay from the port to that stage is bounded by ``set_max_delay 500 -ignore_clock_latency``, with a zero input delay, and its hold check is removed by ``set_false_path -hold``.
+The input delay is there only because ``check_setup`` counts an endpoint reached from a port without one as unconstrained.
+A change of ``rst_n`` that reaches the first stage within one period, less its setup time and the uncertainty, is resolved at the first or second edge, as the reset sequence in the specification counts.
+Half the period leaves room for the setup time (28 ps at SS) and the 30 ps uncertainty with a wide margin, since the port enters at the middle of the north edge, above the arbitration block that holds the synchronizer.
+The bound is a wire limit, so ``shift`` keeps the same 500 ps.
+
+Exceptions
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Modes
+     - Reason
+   * - ``set_case_analysis 0 scan_enable``
+     - ``func``
+     - Scan shift is off in functional operation.
+   * - ``set_case_analysis 1 scan_enable``
+     - ``shift``
+     - Every scan flop takes its scan input and every clock gate is open while the chains shift.
+   * - ``set_max_delay 500 -ignore_clock_latency -from rst_n``
+     - both
+     - Asynchronous input into a two-stage synchronizer, of which only the wire to the first stage is bounded.
+   * - ``set_false_path -hold -from rst_n``
+     - both
+     - The synchronizer resolves a change at either edge, so there is no hold requirement.
+
+Floorplan
+~~~~~~~~~
+
+The die is 501.12 x 129.87 um and is sized from the tile abstract, so it changes with the tile's outline.
+The eight tiles stand in one row, in tile order from west to east and all in R0, on a pitch of 61.824 um, which leaves channels of 7.986 um between 53.838 um tiles.
+Every tile origin lies on a 0.192 um grid, the common multiple of the M4, M5 and M6 track pitches, so that the tiles' pins and M6 bands fall on the top's tracks.
+The row is centred, with margins of about 7.3 um at the west and east edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip, from south to north
+     - Height
+     - Contents
+   * - port strip
+     - 4.05 um (15 rows)
+     - the depth-link port buffers, each below the tile pin that it feeds
+   * - halo and grid
+     - 1.17 um
+     - none, the tiles start at y = 5.76 um
+   * - tile row
+     - 84.48 um
+     - the eight tiles, with the channels between them
+   * - spine
+     - 38.09 um of rows
+     - egresses, arbitration block, ring stages and beat-bus repeaters
+
+The spine's depth is set by the beat buses rather than by its cells, which fill about 11% of its rows.
+At every point along the row the eight buses carry 8 x 142 wires east and west, on M4 and M6 in the spine and on the tiles' M6 bands.
+Each egress is kept in a region above its core's tile, 16 um deep along the north edge, next to its link pins.
+The request mirrors, core arbiters, spine ring node and reset synchronizer are kept in a region in the middle of the spine, 14 um deep along its south side, whose width is set so that its cells fill 35% of it.
+The band between the regions is left to the repeaters, which join no region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Place
+   * - ``depth_*`` of link ``i``, ``scan_in`` of tile ``i``
+     - south
+     - on the M5 track of the tile pin that each feeds
+   * - ``scan_out`` of tile ``i``
+     - north
+     - on the M5 track of the tile pin that drives it
+   * - ``warp_*`` of link ``k``
+     - north
+     - over tile ``k``, above its egress
+   * - ``credit_return[k]``
+     - north
+     - over tile ``k``, 1 um from the end nearer the middle
+   * - ``clk``
+     - north
+     - at the centre
+   * - ``rst_n``, ``scan_enable``
+     - north
+     - within 20 um of the centre, above the arbitration block
+   * - ``scan_in[32+c]``, ``scan_out[32+c]``
+     - north
+     - over the quarter of the spine whose flops chain ``c`` holds
+
+Signals are routed on M2 to M7, and M8 and M9 carry only the supply.
+
+Power grid
+~~~~~~~~~~
+
+The spine and the strips have M1 and M2 rails, M5 and M6 straps every 5.4 um and M7 straps every 9.6 um.
+The tiles' grid ends with M6 supply pins between the bands.
+Over each tile the top lays six pairs of M7 straps (0.544 um) across the pins' length, one net 9.088 um from the next of the same net, at the same offsets from every tile's origin, so that each instance is fed at the same points.
+M8 runs east to west and M9 north to south, each as 1.6 um straps with each net every 10 um.
+The bumps form a 50 um array centred on the die (10 x 3), with VDD and VSS alternating along both rows and columns.
+Each bump column has a VDD strap 2.5 um west of its centre and a VSS strap 2.5 um east of it, so that every bump, of either net, has a strap of its own net under its 16 um pad.
+Vias from M6 to M7 are drawn at a cut pitch of 0.078 um and from M8 to M9 at 0.114 um, to meet the cut spacing rules.
+
+Checks
+~~~~~~
+
+``scripts/check_top_floorplan.tcl`` holds the placed top to these targets and fails on any miss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - tiles
+     - eight, in tile order from west to east, R0, fixed, origins on the 0.192 um grid
+   * - tile row
+     - in line, 4 to 7 um above the south edge, channels above 0 and at most 12 um, margins at most 12 um
+   * - spine
+     - 36 to 40 um between the tiles' north edge and the core's
+   * - M6 bands
+     - at least 30% of the tile abstract's height free of M6 obstruction
+   * - pins
+     - every port placed, on the edge and over the tile in the pin table, ``clk`` within 1 um of the centre, none above M7
+   * - routing layers
+     - M7 at most, in the database and the flow's settings, no signal wire above M7
+   * - supply
+     - VDD and VSS on M8 and M9, M7 straps at the same offsets over every tile and at most 10 um apart, nothing else on M8 or M9

@@ -3,9 +3,9 @@ design = "designs/pxd_top.json"
 patience = 4
 
 [files]
-synth = "build/pxd_top/results/asap7/pxd_top/base/1_synth.v"
-odb = "build/pxd_top/results/asap7/pxd_top/base/6_final.odb"
-gds = "build/pxd_top/results/asap7/pxd_top/base/6_final.gds"
+synth = "build/pxd_top/results/1_2_yosys.v"
+odb = "build/pxd_top/results/6_final.odb"
+gds = "build/pxd_top/results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -31,7 +31,68 @@ reason = "scan chains are stitched by the flow after global placement"
 scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is asynchronous and enters the two-stage reset synchronizer"
+reason = "rst_n is asynchronous and enters the two-stage reset synchronizer u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift the synchronizer stages are scan cells that take their scan inputs, so rst_n is not sampled"
+
+# port budgets beyond the locked func ones, derived in doc/constraints.rst
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["depth_ready*"]
+modes = ["func"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["depth_ready*"]
+modes = ["shift"]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["depth_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["credit_*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["warp_*"]
+modes = ["shift"]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
 
 [power]
 mode = "func"

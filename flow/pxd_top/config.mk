@@ -1,0 +1,65 @@
+export DESIGN_NAME = pxd_top
+export PLATFORM = asap7
+
+# design
+export VERILOG_FILES = $(addprefix $(PXD_ROOT)/rtl/, \
+  pxd_pkg.sv \
+  pxd_clock_gate.sv \
+  pxd_ring_node.sv \
+  pxd_reset_sync.sv \
+  pxd_ring_stage.sv \
+  pxd_request_mirror.sv \
+  pxd_core_arbiter.sv \
+  pxd_egress.sv \
+  pxd_top.sv)
+export SDC_FILE = $(PXD_ROOT)/constraints/pxd_top.func.sdc
+
+# tile abstract
+export ADDITIONAL_LEFS = $(TILE_LEF)
+export ADDITIONAL_LIBS = $(TILE_LIB_SLOW)
+
+# corners and threshold voltages
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = pxd_tile
+# Module names are kept, so that the floorplan finds each egress and the
+# arbitration logic by name.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# floorplan
+# The die follows the tile abstract: eight tiles 8 um apart with about 7 um
+# margins, the port strip below them and 38 um of spine above.
+export DIE_AREA = 0 0 501.12 129.87
+export CORE_AREA = 0.54 0.54 500.58 129.33
+export POST_FLOORPLAN_TCL = $(PXD_ROOT)/flow/pxd_top/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PXD_ROOT)/flow/pxd_top/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TILE_CHANNEL = 8
+export PORT_STRIP_ROWS = 15
+export EGRESS_DEPTH = 16
+export ARBITER_UTILIZATION = 0.35
+export ARBITER_DEPTH = 14
+export PDN_TCL = $(PXD_ROOT)/flow/pxd_top/pdn.tcl
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(PXD_ROOT)/flow/pxd_top/pins.tcl
+# The pin placer's default mode left a pin outside its region (PPL-0107).
+export PLACE_PINS_ARGS = -annealing
+export PLACE_DENSITY = 0.45
+# Routability inflation overfilled the egress regions and the placer diverged
+# (GPL-0305). The spine's rows are about 11% used, and its congestion is the
+# beat buses passing over it.
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(PXD_ROOT)/flow/pxd_top/global_place.tcl
+export HOLD_SLACK_MARGIN = 20
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(PXD_ROOT)/flow/pxd_top/final_report.tcl
