@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 LEVELS := pxd_tile pxd_top
 
-.PHONY: help test function mutants early signoff model
+.PHONY: help test function mutants signoff model
 
 help:
 	@echo "make test       checks run on every landing (function, mutants, tile placement, early sign-off)"
@@ -14,6 +14,10 @@ help:
 -include flow/flow.mk
 -include flow/top.mk
 -include model/model.mk
+
+# landing checks
+test:
+	scripts/landing_checks.sh
 
 # function checks
 function:

@@ -1,0 +1,16 @@
+# layout picture for the README, from a placed or routed database
+read_db $::env(LAYOUT_DB)
+
+proc save_layout_picture {} {
+  gui::fit
+
+  # the supply meshes hide the floorplan
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Misc/Instances/Pins" visible false
+
+  set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+  save_image -resolution [expr {$height / $::env(LAYOUT_HEIGHT_PX)}] $::env(LAYOUT_IMAGE)
+}
+
+gui::show save_layout_picture false
