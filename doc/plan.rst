@@ -20,11 +20,11 @@ Levels
    * - ``pxd_tile``
      - hardened partition, placed eight times
      - row input, scatter, tag buffer, warp queue, ring node
-     - 24,000
+     - 24,000 planned; 13,776 after synthesis
    * - ``pxd_top``
      - top level around the eight tile instances
      - spine (request mirrors, core arbiters, egresses, ring stages, spine ring node), reset synchronizer, port buffers
-     - 15,000 of its own
+     - 15,000 planned; 12,791 of its own after synthesis
 
 Both levels are configured for sign-off in signoff/pxd_tile.toml and signoff/pxd_top.toml, with designs/pxd_tile.json and designs/pxd_top.json.
 The tile is tested in place by the top's testbench, and its power is that of instance ``u_tile_0``.
@@ -74,11 +74,16 @@ Eight tiles on eight cores deliver 8 x 8 quads every two cycles, or 32 quads a c
 A row that flushes a partial warp and completes its own gives warps sampled at edges 7 and 9, which leaves one edge of the 10-cycle bound in reserve.
 That edge is spent only where a timing report shows the need.
 
-Warp queue depth
-~~~~~~~~~~~~~~~~
+Size and queue depth
+~~~~~~~~~~~~~~~~~~~~
 
-``WARP_QUEUE_DEPTH`` is 4 in rtl/pxd_pkg.sv and may be set from 2 to 6 after trial synthesis to bring the tile nearest its planned size, provided the sustained throughput is unchanged.
-Each entry holds 280 bits, so the depth is the tile's largest single lever on area.
+``WARP_QUEUE_DEPTH`` could be set from 2 to 6 after trial synthesis to bring the tile nearest its planned 24,000 cells, provided the sustained throughput is unchanged.
+Each entry holds 280 bits and adds about 1,100 cells, so the depth is the tile's largest single lever on area.
+Trial synthesis gave 9,971 cells at depth 2, 11,577 at depth 4 and 13,776 at depth 6 (runs/trial_synthesis.rst).
+The depth is 6, the value nearest the plan, and the sustained throughput is 32 quads a cycle there (runs/queue_depth.rst).
+The planned size was an estimate, and the tile's planned size is taken as the measured 13,776 cells from here on.
+The top's own logic came to 12,791 cells after synthesis, against 15,000 planned, and the block to about 123,000 cells with the tiles, against the estimate of 207,000.
+The locked limits keep their cell counts of 48,000 and 30,000, which the measured counts are well within.
 
 Clock and reset
 ---------------
@@ -116,3 +121,37 @@ Every flip-flop is a scan flop.
 Each tile has four chains and the spine four, stitched by location and brought to ``scan_in[35:0]`` and ``scan_out[35:0]``: chains ``4*i`` to ``4*i+3`` in tile ``i``, chains 32 to 35 in the spine.
 ``scan_enable`` is not registered, because a registered enable would sit in the chains it controls.
 No chain ends on the synchronizer's first stage.
+
+Floorplan
+---------
+
+The tile's outline was sized once from the first synthesis of the full RTL and is fixed in flow/pxd_tile/config.mk.
+At 52% utilization the core is 51.678 x 82.62 um (height over width 1.599), in a die of 53.838 x 84.48 um.
+Rows enter on the south edge (pins on M5), flow north through the row register, the scatter and the warp queue, and leave on the north edge (M5), where the clock pin sits at the centre.
+The ring enters on the west edge and leaves on the east (M4).
+
+The top's die is 501.12 x 129.87 um, set by the tile.
+The eight tiles stand in one row along the south edge on a pitch of 61.824 um, so the channels are 7.986 um wide, above a strip of 15 rows (4.05 um) for the depth-link port buffers.
+The spine is 38.09 um deep along the north edge, with an egress region above each tile and the arbitration region, which holds the request mirrors, the core arbiters and the reset synchronizer, in the middle.
+The beat buses (8 x 142 wires) run along the row on M4 and M6 in the spine and on M6 over the tiles, in horizontal bands that hold a third of the tile's M6 tracks (440 of 1,320).
+The derivations of the outline, the pins, the bands and the port budgets are in doc/constraints.rst.
+
+Clock tree
+----------
+
+The tile's tree starts at its clock pin in the middle of its north edge.
+The top's tree runs a trunk along the spine from the ``clk`` pin in the middle of the north edge, with one branch to each tile's clock pin and branches to the spine's register groups.
+It launches each tile pin early by the tile's insertion delay, taken from the tile's timing view, so that tile and spine registers meet within the skew budget at every port register.
+The project's flat timing script checks this on the final netlists and parasitics of both levels.
+
+Power grid and IR budget
+------------------------
+
+The tile's grid has M1 and M2 rails, M5 straps and M6 straps; the M6 straps are the tile's supply pins and lie between the bands.
+The top adds M7 straps at the same offsets from every tile's origin (six pairs over each tile, 9.088 um apart for each net), so that every tile instance is fed at the same points, and M8 and M9 meshes.
+Bumps stand in a 50 um array over the whole block, VDD and VSS alternating on M9, and are the top's power sources.
+
+Static IR must stay within 3% per rail at 1.25 times the power-virus current, which is 2.4% at the virus current.
+That is shared as 0.5% inside the tile, from the points where the top's M7 straps land on its M6 pins, and 1.9% from the bumps to those points.
+The tile's IR run is fed at the landing points, not along the whole pins, so the drop along the pins counts in the tile's share.
+Each tile instance's own virus activity is analysed in place, because instances differ in their traffic.
