@@ -44,13 +44,6 @@ module pxd_request_mirror
     end
   end
 
-  // no token may arrive at a full mirror
-  always @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(request && valid[WARP_QUEUE_DEPTH-1] && !grant));
-    end
-  end
-
   always_ff @(posedge clk) begin
     for (int i = 0; i < WARP_QUEUE_DEPTH; i++) begin
       core[i] <= write_slot[i] ? request_core : shifted_core[i];

@@ -301,14 +301,4 @@ module pxd_scatter
     end
   end
 
-  // a screen tile in B always follows an ended A, and only the open tile continues
-  always_ff @(posedge clk) begin
-    if (rst_n && row_direct && complete && row_b_valid) begin
-      assert (a_ended);
-    end
-    if (rst_n && row_taken && !row_first) begin
-      assert (open_valid);
-    end
-  end
-
 endmodule

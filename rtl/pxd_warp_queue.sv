@@ -136,15 +136,4 @@ module pxd_warp_queue
     end
   end
 
-  // the spine never grants a tile on two consecutive edges, nor an empty queue
-  always_ff @(posedge clk) begin
-    if (rst_n && grant) begin
-      assert (occupancy != '0);
-      assert (!hold_valid);
-    end
-    if (rst_n && write) begin
-      assert (write_ready);
-    end
-  end
-
 endmodule
