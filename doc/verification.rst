@@ -119,8 +119,8 @@ Runs
      - One idle cycle short keeps the rows in one warp. Exactly ``flush_idle`` idle cycles issue the partial warp before the next row, sampled at edge ``a + flush_idle + 8`` after the row accepted at ``a``. Cycles with ``depth_ready`` low do not count.
      - R10, Warp assembly
    * - ``test=tagbuffer``
-     - Single-row screen tiles of one and of no quad on every tile, with no credit for 260 edges, then 500 edges on a trickle of credits with screen tiles of several warps among them.
-     - ``depth_ready`` falls, no more than 18 screen tiles are accepted and unfinished (16 entries and the two row registers), and nothing is lost. Prints ``screen_tiles_in_flight``.
+     - Single-row screen tiles of one and of no quad on every tile, with no credit for 260 edges, then 500 edges on a trickle of credits with screen tiles of several warps among them. Then the entry reuse trials below, at levels 1 to 12 on every tile.
+     - ``depth_ready`` falls, no more than 18 screen tiles are accepted and unfinished (16 entries and the two row registers), and nothing is lost. In the trials, the warp of X and T carries X's tag as A. Prints ``screen_tiles_in_flight``.
      - T1, Row format and acceptance
    * - ``test=cases``
      - The rows of ``merge_rows.hex``, 32 rows of four quads on all tiles at once, back-to-back rows behind a flush-and-complete row on each tile, and on every core four tiles asking for it at one edge, three times.
@@ -133,6 +133,24 @@ Runs
 
 ``merge_rows.hex`` holds one row a line as five hex fields, tile, gap before the row, end, tag and lane mask.
 The tag's bits 2:0 name the core under the reset configuration, and the coverage, primitive IDs and positions are drawn by the bench.
+
+Tag-buffer entry reuse
+----------------------
+
+The tag buffer gives a new screen tile its lowest free entry, and an entry that is freed too early only shows at the ports when it is given to a new screen tile while the assembly register still names it.
+Because a warp holds at most two screen tiles and the queue holds 6 warps, at most 14 screen tiles are live in a tile, so entries 14 and 15 are never used and the buffer is never full.
+Each trial of ``test=tagbuffer`` starts from a reset and runs on every tile at once, tile ``t`` using core ``t`` for its own screen tiles and core ``t + 1`` (modulo 8) for the newer ones.
+Credits are returned one at a time by the bench, so that each step below waits on a known warp.
+
+#. ``level`` older screen tiles fill five warps (six at level 12) and are held in the queue, and screen tile P takes the entry above them with its first warp queued behind theirs.
+#. The older warps leave, P's end row leaves three quads in the assembly register, and P's first warp leaves after that.
+#. A first row on core ``t + 1`` issues P's last warp alone, and ``level`` newer screen tiles on that core, which has no credit, fill the queue behind it and take the entries below P's.
+#. Screen tile X on core ``t`` waits for a queue entry, and is allocated at the edge at which P's last warp is granted its credit and leaves. Its end row leaves quads held, and screen tile T joins X as B.
+#. Every core is given credits and the queue drains.
+
+With correct bookkeeping X takes the entry above P's and T takes P's.
+If P's entry is freed while P is still held in the assembly register, X is given P's entry and loses it again as P's last warp leaves, so T overwrites it and the warp of X and T is seen with T's tag as A.
+Level 12 reaches 14 live screen tiles, so entry 13 is used.
 
 Figures
 -------

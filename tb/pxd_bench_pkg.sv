@@ -1555,7 +1555,149 @@ package pxd_bench_pkg;
         if (peak[tile] > largest)
           largest = peak[tile];
       $display("FIGURE screen_tiles_in_flight %0d", largest);
+      drain(400);
+
+      for (int level = 1; level <= 12; level++)
+        reuse_trial(level);
       finish_run(400);
+    endtask
+
+    // Screen tiles on one core that fill exactly five warps and leave one
+    // ended screen tile (two from 12 on) in the assembly register.
+    function void push_five_warps(int tile, int core, int count);
+      int tail;
+      int whole;
+      int pairs;
+      logic [7:0] tag;
+
+      tail = count >= 12 ? 2 : 1;
+      whole = count - tail;
+      if (whole == 0) begin
+        tag = tag_for(tile, core);
+        for (int index = 0; index < 5; index++)
+          push_row(tile, make_row(tag, 0, 8'hFF), 0);
+        push_row(tile, make_row(tag, 1, pick_lanes(1)), 0);
+        return;
+      end
+
+      pairs = whole > 5 ? whole - 5 : 0;
+      for (int index = 0; index < pairs; index++) begin
+        push_row(tile, make_row(tag_for(tile, core), 1, pick_lanes(1)), 0);
+        push_row(tile, make_row(tag_for(tile, core), 1, pick_lanes(7)), 0);
+      end
+      if (whole < 5) begin
+        push_tile_rows(tile, tag_for(tile, core), 6 - whole, 8, 0);
+        for (int index = 1; index < whole; index++)
+          push_tile_rows(tile, tag_for(tile, core), 1, 8, 0);
+      end else
+        for (int index = 0; index < 5 - pairs; index++)
+          push_tile_rows(tile, tag_for(tile, core), 1, 8, 0);
+
+      for (int index = 0; index < tail; index++)
+        push_row(tile, make_row(tag_for(tile, core), 1, pick_lanes(1)), 0);
+    endfunction
+
+    task wait_received(int base[CORES], int count, int limit);
+      int start;
+      bit waiting;
+      start = edge_count;
+      do begin
+        step();
+        waiting = 0;
+        for (int core = 0; core < CORES; core++)
+          if (warps_received[core] - base[core] < count)
+            waiting = 1;
+      end while (waiting && edge_count - start < limit);
+      if (waiting)
+        fail($sformatf("tag buffer reuse: fewer than %0d warps on some core after %0d edges", count, limit));
+    endtask
+
+    task wait_rows_left(int count, int limit);
+      int start;
+      bit waiting;
+      start = edge_count;
+      do begin
+        step();
+        waiting = 0;
+        for (int tile = 0; tile < TILES; tile++)
+          if (stim[tile].size() > count)
+            waiting = 1;
+      end while (waiting && edge_count - start < limit);
+      if (waiting)
+        fail($sformatf("tag buffer reuse: rows still waiting after %0d edges", limit));
+    endtask
+
+    // P takes the entry above `level` older screen tiles and its last warp is
+    // held at the queue head behind a full queue, so that X is allocated at the
+    // edge that warp leaves. An entry freed early goes to X and then to T, and
+    // the warp of X and T then carries T's tag as A.
+    task reuse_trial(int level);
+      int base[CORES];
+      int old_warps;
+      logic [7:0] p_tag[TILES];
+      logic [7:0] x_tag[TILES];
+      logic [7:0] t_tag[TILES];
+
+      start_run(0);
+      for (int core = 0; core < CORES; core++) begin
+        credit_hold[core] = 1;
+        base[core] = warps_received[core];
+      end
+
+      // older screen tiles, then P with its first warp
+      for (int tile = 0; tile < TILES; tile++) begin
+        p_tag[tile] = tag_for(tile, tile);
+        push_five_warps(tile, tile, level);
+        if (level >= 12) begin
+          push_row(tile, make_row(p_tag[tile], 0, pick_lanes(4)), 0);
+          push_row(tile, make_row(p_tag[tile], 0, pick_lanes(4)), 0);
+        end else
+          push_row(tile, make_row(p_tag[tile], 0, pick_lanes(7)), 0);
+      end
+      wait_rows_left(0, 100);
+      cycles(4);
+
+      // the older warps leave, P ends with quads held, then its first warp leaves
+      old_warps = level >= 12 ? 6 : 5;
+      for (int core = 0; core < CORES; core++)
+        for (int index = 0; index < old_warps; index++)
+          credit_forced[core].push_back(edge_count + 1 + index);
+      wait_received(base, old_warps, 100);
+      for (int tile = 0; tile < TILES; tile++)
+        push_row(tile, make_row(p_tag[tile], 1, pick_lanes(3)), 0);
+      cycles(3);
+      for (int core = 0; core < CORES; core++)
+        credit_forced[core].push_back(edge_count + 1);
+      wait_received(base, old_warps + 1, 40);
+
+      // newer screen tiles on the next core, then X and T on the tile's own
+      for (int tile = 0; tile < TILES; tile++) begin
+        x_tag[tile] = tag_for(tile, tile);
+        do
+          t_tag[tile] = tag_for(tile, tile);
+        while (t_tag[tile] == x_tag[tile]);
+        push_five_warps(tile, (tile + 1) % CORES, level);
+        push_row(tile, make_row(x_tag[tile], 0, pick_lanes(1)), 0);
+        push_row(tile, make_row(x_tag[tile], 1, pick_lanes(1)), 0);
+        push_row(tile, make_row(t_tag[tile], 1, pick_lanes(1)), 0);
+      end
+      wait_rows_left(2, 100);
+      cycles(4);
+      for (int tile = 0; tile < TILES; tile++)
+        if (ready_now[tile] || stim[tile].size() != 1)
+          fail($sformatf("tag buffer reuse at level %0d: tile %0d took T before P's last warp left", level, tile));
+
+      // P's last warp leaves as X is allocated
+      for (int core = 0; core < CORES; core++)
+        credit_forced[core].push_back(edge_count + 1);
+      wait_rows_left(0, 60);
+      cycles(6);
+      for (int core = 0; core < CORES; core++) begin
+        credit_hold[core] = 0;
+        for (int index = 0; index < 8; index++)
+          credit_due[core].push_back(edge_count);
+      end
+      drain(300);
     endtask
 
     task run_cases();
