@@ -3,13 +3,15 @@
 SIGNOFF ?= signoff
 LEVELS := pxd_tile pxd_top
 
-.PHONY: help test function mutants signoff model
+.PHONY: help test function mutants signoff model xcheck vt-check
 
 help:
 	@echo "make test       checks run on every landing (function, mutants, tile placement, early sign-off)"
 	@echo "make function   lock, design and bench at both levels"
 	@echo "make mutants    mutants at both levels"
 	@echo "make model      protocol models (outside CI)"
+	@echo "make xcheck     four-state simulation: no control output unknown after reset"
+	@echo "make vt-check   SLVT share of the final tile and top"
 
 -include flow/flow.mk
 -include flow/top.mk
@@ -27,3 +29,14 @@ function:
 mutants:
 	$(SIGNOFF) run signoff/pxd_tile.toml --only mutants
 	$(SIGNOFF) run signoff/pxd_top.toml --only mutants
+
+# project checks
+xcheck:
+	scripts/xcheck.sh
+
+TILE_FINAL_DB = build/pxd_tile/results/asap7/pxd_tile/base/6_final.odb
+TOP_FINAL_DB = build/pxd_top/results/6_final.odb
+
+vt-check:
+	CHECK_DB=$(TILE_FINAL_DB) openroad -no_splash -exit scripts/check_vt_share.tcl
+	CHECK_DB=$(TOP_FINAL_DB) openroad -no_splash -exit scripts/check_vt_share.tcl

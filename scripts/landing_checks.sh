@@ -22,6 +22,7 @@ step() {
 
 # function: signoff runs on 3 cores each
 function_checks() {
+    step xcheck scripts/xcheck.sh
     step tile_function signoff run signoff/pxd_tile.toml --only lock,design,bench -j 3 --out build/signoff/ci_tile_function
     step top_function signoff run signoff/pxd_top.toml --only lock,design,bench -j 3 --out build/signoff/ci_top_function
     step top_mutants signoff run signoff/pxd_top.toml --only mutants -j 3 --out build/signoff/ci_top_mutants
@@ -45,7 +46,7 @@ function_checks &
 layout_checks &
 wait
 
-expected="tile_function top_function top_mutants tile_mutants tile_place tile_flow_gate tile_floorplan tile_early tile_abstract top_synth top_early"
+expected="xcheck tile_function top_function top_mutants tile_mutants tile_place tile_flow_gate tile_floorplan tile_early tile_abstract top_synth top_early"
 passed=0
 failed=0
 for name in $expected; do
