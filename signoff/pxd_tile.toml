@@ -1,6 +1,9 @@
 include = "signoff/pxd_tile.limits.toml"
 design = "designs/pxd_tile.json"
 
+[vars]
+power_run = "virus"
+
 [files]
 synth = "build/pxd_tile/results/asap7/pxd_tile/base/1_synth.v"
 odb = "build/pxd_tile/results/asap7/pxd_tile/base/6_final.odb"
@@ -85,8 +88,9 @@ load_ff = 3
 name = ["clk"]
 driver = "BUFx4_ASAP7_75t_L"
 
+# the power virus by default; -D power_run=workload for the comparison
 [power]
 mode = "func"
-workload = "test=virus"
-from_ns = "virus_start_ns"
-to_ns = "virus_end_ns"
+workload = "test=$power_run"
+from_ns = "${power_run}_start_ns"
+to_ns = "${power_run}_end_ns"

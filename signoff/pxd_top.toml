@@ -1,5 +1,8 @@
 include = "signoff/pxd_top.limits.toml"
 design = "designs/pxd_top.json"
+
+[vars]
+power_run = "virus"
 patience = 4
 
 [files]
@@ -94,8 +97,9 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
+# the power virus by default; -D power_run=workload for the comparison
 [power]
 mode = "func"
-workload = "test=virus"
-from_ns = "virus_start_ns"
-to_ns = "virus_end_ns"
+workload = "test=$power_run"
+from_ns = "${power_run}_start_ns"
+to_ns = "${power_run}_end_ns"

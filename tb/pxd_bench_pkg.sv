@@ -981,11 +981,13 @@ package pxd_bench_pkg;
       window_start = edge_count;
       window_end = edge_count + 2000;
       ready_dropped = 0;
+      $display("FIGURE workload_start_ns %0.3f", $realtime);
       while (edge_count < window_end) begin
         step();
         if (ready_now != 8'hFF)
           ready_dropped = 1;
       end
+      $display("FIGURE workload_end_ns %0.3f", $realtime);
       stop_streams();
       cycles(30);
       $display("FIGURE quads_per_cycle %0.4f", real'(window_quads) / real'(window_end - window_start));

@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+"""Power of the virus against the sustained workload, from two signoff power runs."""
+
+import argparse
+import csv
+import json
+import subprocess
+import sys
+from collections import Counter
+from pathlib import Path
+
+
+def run_power(level, run, out, cores):
+    command = ["signoff", "run", f"signoff/{level}.toml", "--only", "power", "-j", str(cores),
+               "-D", f"power_run={run}", "--out", str(out)]
+    subprocess.run(command, check=False)
+    report = out / "report.json"
+    if not report.exists():
+        sys.exit(f"FAIL no report from {' '.join(command)}")
+    return json.loads(report.read_text())
+
+
+def by_unit(out):
+    # registers keep their hierarchical names; combinational cells are
+    # anonymous after flat synthesis, so units are compared by their
+    # registers and their clock buffers
+    units = Counter()
+    table = out / "power" / "instances.tsv"
+    if not table.exists():
+        sys.exit(f"FAIL no {table}")
+    for row in csv.DictReader(table.open(), delimiter="\t"):
+        name = row["instance"]
+        watts = float(row["total_w"])
+        for unit in ("u_scatter", "u_row_input", "u_warp_queue", "u_tag_buffer", "u_ring_node"):
+            if name.startswith(unit + ".") or name.endswith("_" + unit):
+                units[f"{unit} registers and clock"] += watts * 1e3
+        if name.startswith("u_tile_"):
+            units[name.split(".")[0]] += watts * 1e3
+    return units
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("level")
+    parser.add_argument("--cores", type=int, default=3)
+    parser.add_argument("--reuse", action="store_true", help="read earlier runs instead of running")
+    options = parser.parse_args()
+
+    folder = Path("build/power")
+    figures, units = {}, {}
+    for run in ("virus", "workload"):
+        out = folder / f"{options.level}.{run}"
+        if options.reuse:
+            report = json.loads((out / "report.json").read_text())
+        else:
+            report = run_power(options.level, run, out, options.cores)
+        power = report.get("figures", {}).get("power_mw")
+        if power is None:
+            sys.exit(f"FAIL the {run} run gave no power_mw")
+        figures[run] = report["figures"]
+        units[run] = by_unit(out)
+
+    rows = [("total", figures["virus"]["power_mw"], figures["workload"]["power_mw"])]
+    for key in ("sequential_power_mw", "combinational_power_mw", "clock_power_mw"):
+        rows.append((key.removesuffix("_power_mw"), figures["virus"][key], figures["workload"][key]))
+    for unit in sorted(set(units["virus"]) | set(units["workload"])):
+        rows.append((unit, units["virus"][unit], units["workload"][unit]))
+
+    short = []
+    print(f"{'item':34s} {'virus mW':>10s} {'workload mW':>12s} {'ratio':>7s}")
+    for name, virus, workload in rows:
+        ratio = virus / workload if workload else float("inf")
+        print(f"{name:34s} {virus:10.4f} {workload:12.4f} {ratio:7.3f}")
+        # idle units differ only in rounding, so 0.1% is allowed
+        if virus < workload * 0.999:
+            short.append(name)
+
+    if short:
+        print(f"FAIL the virus draws less than the workload in: {', '.join(short)}")
+        sys.exit(1)
+    print("PASS the virus draws at least as much as the workload in every item")
+
+
+main()
