@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it, working from the requirements and the plan alone.
 Findings R1 to R10 come from that review.
-Findings S1 to S5 come from a second reading of the plan, and T1 was found while the specification was written.
+Findings S1 to S5 come from a second reading of the plan, T1 was found while the specification was written, and P1 in the first power comparison.
 Each row gives the failing case, its severity, the fix taken into the specification (doc/interface.rst and doc/plan.rst), and the test or run that covers it.
 A bench run is named by its plusargs in designs/pxd_top.json.
 
@@ -96,3 +96,8 @@ A bench run is named by its plusargs in designs/pxd_top.json.
      - low
      - None in function: the 16 entries are the specification's. The full condition stays as a guard and is recorded as unreachable.
      - ``test=tagbuffer`` reports the largest number of screen tiles in flight
+   * - P1
+     - Found in the power comparison of the routed tile: a fully covered row fills its own warp, so the virus is accepted at one row every two cycles while the sustained workload's four-quad rows stream every cycle. The assembly register and its clock tree are loaded half as often, and the tile draws 0.996 of the workload's power (0.718 in the scatter's registers).
+     - medium
+     - None yet: no virus within the specification's definition raises the row rate. Listed as ``virus_power`` in signoff/pending.
+     - scripts/compare_power.py, runs/virus_power.rst
