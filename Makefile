@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 LEVELS := pxd_tile pxd_top
 
-.PHONY: help test function mutants signoff model xcheck vt-check
+.PHONY: help test function mutants signoff model xcheck vt-check tile-abstract-placed
 
 help:
 	@echo "make test       checks run on every landing (function, mutants, tile placement, early sign-off)"
@@ -29,6 +29,13 @@ function:
 mutants:
 	$(SIGNOFF) run signoff/pxd_tile.toml --only mutants
 	$(SIGNOFF) run signoff/pxd_top.toml --only mutants
+
+# tile views from the placed database, for the landing checks' synthesis
+# of the top, which needs only the tile's pins and arcs
+TILE_PLACED_VIEWS = build/pxd_tile/abstract_placed
+
+tile-abstract-placed: tile-place
+	$(foreach view,lef slow fast typical,$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/pxd_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_placed_$(view) ABSTRACT_DB=$(TILE_RESULTS)/3_place.odb ABSTRACT_DIR=$(CURDIR)/$(TILE_PLACED_VIEWS) ABSTRACT_SDC=$(CURDIR)/constraints/pxd_tile.func.sdc ABSTRACT_VIEW=$(view) &&) true
 
 # project checks
 xcheck:

@@ -44,3 +44,75 @@ Overflow and DRC counts come from routing and are blank before it.
      -
      -
      -
+   * - ``tile_cts``
+     - tile
+     - clock tree, repaired
+     - +4.4
+     - 0
+     - +8.0
+     -
+     -
+     - 2,344
+   * - ``tile_route``
+     - tile
+     - routed, final database and GDS
+     - +6.3
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 2,345
+   * - ``tile_signoff``
+     - tile
+     - whole sign-off on run 1, failed in gatesim, mutants and record
+     - +6.3
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 2,345
+   * - ``tile_scan_shift``
+     - tile
+     - scan shift on the final netlist, passed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``tile_eco``
+     - tile
+     - ECO on a scratch copy with 16 ps of hold uncertainty
+     - +7.5
+     - 0
+     - -0.2
+     -
+     - 0
+     - 2,349
+   * - ``top_cts``
+     - top
+     - clock tree, repaired
+     - +3.7
+     - 0
+     - +8.4
+     -
+     -
+     - 2,681
+   * - ``tile_route``, run 2
+     - tile
+     - rebuilt after the RTL change, ECO for slew, GDS
+     - +12.4
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 2,369
+   * - ``tile_signoff``, run 3
+     - tile
+     - whole sign-off, open on mutants and record
+     - +12.4
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 2,369

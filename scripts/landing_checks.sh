@@ -36,8 +36,8 @@ layout_checks() {
     step tile_flow_gate make tile-ci
     step tile_floorplan make tile-check
     step tile_early signoff run signoff/pxd_tile.toml --early "$tile_results/3_place.odb" --out build/signoff/ci_tile_early
-    step tile_abstract make tile-abstract
-    step top_synth make top-synth
+    step tile_abstract make tile-abstract-placed
+    step top_synth make top-synth TILE_VIEWS="$PWD/build/pxd_tile/abstract_placed"
     [ -f build/pxd_top/results/1_2_yosys.v ] || return 0
     step top_early signoff run signoff/pxd_top.toml --early build/pxd_top/results/1_2_yosys.v --out build/signoff/ci_top_early
 }

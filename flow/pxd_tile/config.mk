@@ -49,11 +49,17 @@ export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/detail_place.tcl
 
 # clock tree and repair
-# Hold is repaired 15 ps past zero, because hold inside a hardened block
-# reads 4 to 6 ps worse in flat timing at the top than alone. Repair after
-# the tree runs in the hook, once the SDC has been read again against the
-# built tree's mean arrival.
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired 8 ps past zero, because hold inside a hardened block reads
+# 4 to 6 ps worse in flat timing at the top than alone. Repair after the tree
+# runs in the hook, once the SDC has been read again against the built tree's
+# mean arrival. The tree is of BUFx12 alone, built for M5 wire values, which
+# keeps the flops behind each clock gate within 13 ps of each other at SS.
+export HOLD_SLACK_MARGIN = 8
+export PRE_CTS_TCL = $(TILE_FLOW)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
 export TILE_SDC = $(SDC_FILE)
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/post_global_route.tcl

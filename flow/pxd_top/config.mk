@@ -17,6 +17,7 @@ export SDC_FILE = $(PXD_ROOT)/constraints/pxd_top.func.sdc
 # tile abstract
 export ADDITIONAL_LEFS = $(TILE_LEF)
 export ADDITIONAL_LIBS = $(TILE_LIB_SLOW)
+export ADDITIONAL_GDS = $(TILE_GDS)
 
 # corners and threshold voltages
 export ASAP7_USE_VT = LVT SLVT
@@ -60,6 +61,22 @@ export PLACE_DENSITY = 0.45
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PXD_ROOT)/flow/pxd_top/global_place.tcl
 export HOLD_SLACK_MARGIN = 20
+
+# clock tree and repair
+# The trunk and branches are built in the hook before the tree, which hands
+# the tree builder the leaf nets. Repair runs in the hook after it, once the
+# SDC has been read against the built tree.
+export PRE_CTS_TCL = $(PXD_ROOT)/flow/pxd_top/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PXD_ROOT)/flow/pxd_top/post_cts.tcl
+export TOP_SDC = $(PXD_ROOT)/constraints/pxd_top.func.sdc
+
+# routing
+# Signals route on M2 to M7, over the tiles on the M6 bands that their
+# abstract leaves open, and M8 and M9 carry the supply.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(PXD_ROOT)/flow/pxd_top/post_global_route.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(PXD_ROOT)/flow/pxd_top/final_report.tcl

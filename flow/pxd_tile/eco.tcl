@@ -1,0 +1,112 @@
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# extracted parasitics at both corners
+# The SDC is read between two reads of the SPEF, because its port budgets
+# count from the mean clock arrival, which needs the tree's parasitics, and
+# its loads are timed only once the SPEF is read after them.
+set spef $::env(RESULTS_DIR)/6_final.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(TILE_SDC)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+proc timing_open {label} {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  set failing [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  utl::info FLW 961 [format "%s: setup %.1f ps, hold %.1f ps, %d hold endpoints failing, %d slew and %d capacitance violations" \
+    $label $setup $hold $failing $slew $capacitance]
+  return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0}]
+}
+
+# net signatures, to find the nets that the repair touches
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,][$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+if {![timing_open "routed"]} {
+  utl::info FLW 962 "nothing to repair"
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
+# repair
+# Only new and resized cells may move, so that the routing of the rest stays.
+set before [net_signatures]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+
+# delay cells for hold, as in the tree step
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells HB*]
+repair_design -verbose
+repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+timing_open "repaired, before routing"
+
+# incremental routing of the touched nets
+set after [net_signatures]
+set touched 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+}
+utl::info FLW 963 "$touched nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

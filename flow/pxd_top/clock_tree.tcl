@@ -1,0 +1,143 @@
+# The platform estimates clock wires at 51 ohm/um. The trunk and the leaf
+# trees are built and timed with M5's values, nearer to those of routed
+# clock wires, as in the tile.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm clk] getNet]
+
+proc clock_buffer {name cell x y input} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+proc centre {iterm} {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# sinks of the clock port
+set tile_pins {}
+set gate_pins {}
+set register_pins {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lappend tile_pins [list [lindex [centre $iterm] 0] $iterm]
+  } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gate_pins $iterm
+  } else {
+    lappend register_pins $iterm
+  }
+}
+if {[llength $tile_pins] != 8} {
+  utl::error FLW 401 "expected 8 tile clock pins on clk, found [llength $tile_pins]"
+}
+set tile_pins [lmap entry [lsort -real -index 0 $tile_pins] {lindex $entry 1}]
+set columns [lmap iterm $tile_pins {lindex [centre $iterm] 0}]
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+}
+
+# The trunk runs in the repeater band between the arbitration block and the
+# egresses.
+set arbitration_box [lindex [[$block findRegion arbitration] getBoundaries] 0]
+set egress_box [lindex [[$block findRegion egress_0] getBoundaries] 0]
+set trunk_y [expr {([$arbitration_box yMax] + [$egress_box yMin]) / 2.0 / $dbu}]
+
+# trunk
+# Each level halves the row of tile columns, so every column node is reached
+# through the same number of buffers and the same length of wire.
+proc build_trunk {name input columns y} {
+  set x [expr {[tcl::mathop::+ {*}$columns] / [llength $columns]}]
+  set output [clock_buffer $name BUFx12f_ASAP7_75t_L $x $y $input]
+  if {[llength $columns] == 1} {
+    return [list $output]
+  }
+  set half [expr {[llength $columns] / 2}]
+  concat [build_trunk ${name}_0 $output [lrange $columns 0 $half-1] $y] \
+    [build_trunk ${name}_1 $output [lrange $columns $half end] $y]
+}
+set column_nets [build_trunk clock_trunk $clock_net $columns $trunk_y]
+
+proc nearest_column {x columns} {
+  set best 0
+  for {set k 1} {$k < [llength $columns]} {incr k} {
+    if {abs([lindex $columns $k] - $x) < abs([lindex $columns $best] - $x)} {
+      set best $k
+    }
+  }
+  return $best
+}
+
+# tile branches
+# Each tile pin has a buffer of its own just above it. These are the earliest
+# branches, since the tile's own tree follows the pin.
+set ::clock_groups [dict create]
+for {set k 0} {$k < 8} {incr k} {
+  set iterm [lindex $tile_pins $k]
+  lassign [centre $iterm] x y
+  set net [clock_buffer clock_tile_$k BUFx4f_ASAP7_75t_L $x [expr {$y + 1.0}] [lindex $column_nets $k]]
+  $iterm connect $net
+  dict set ::clock_groups clock_tile_$k [list tile [[$iterm getInst] getName]]
+}
+
+# clock gate branches
+set leaf_nets {}
+set index 0
+foreach iterm $gate_pins {
+  lassign [centre $iterm] x y
+  set name clock_gate_$index
+  set net [clock_buffer $name BUFx4f_ASAP7_75t_L $x $y [lindex $column_nets [nearest_column $x $columns]]]
+  $iterm connect $net
+  # The tree builder looks its nets up by plain name, so the gated net takes
+  # the branch's name.
+  set gated [[[$iterm getInst] findITerm GCLK] getNet]
+  $gated rename ${name}_gated
+  lappend leaf_nets ${name}_gated
+  set sinks {}
+  foreach load [$gated getITerms] {
+    if {[$load getInst] ne [$iterm getInst]} {
+      lappend sinks [[$load getInst] getName]
+    }
+  }
+  dict set ::clock_groups $name [list registers $sinks]
+  incr index
+}
+
+# register branches, one for each column's ungated flops
+for {set k 0} {$k < 8} {incr k} {
+  set members($k) {}
+}
+foreach iterm $register_pins {
+  lappend members([nearest_column [lindex [centre $iterm] 0] $columns]) $iterm
+}
+for {set k 0} {$k < 8} {incr k} {
+  if {![llength $members($k)]} continue
+  set xs [lmap iterm $members($k) {lindex [centre $iterm] 0}]
+  set ys [lmap iterm $members($k) {lindex [centre $iterm] 1}]
+  set name clock_column_$k
+  set net [clock_buffer $name BUFx4f_ASAP7_75t_L [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] [lindex $column_nets $k]]
+  foreach iterm $members($k) {
+    $iterm connect $net
+  }
+  lappend leaf_nets $name
+  dict set ::clock_groups $name [list registers [lmap iterm $members($k) {[$iterm getInst] getName}]]
+}
+utl::info FLW 402 [format "clock trunk at y %.2f um to %d columns, %d gate and %d register branches" \
+  $trunk_y [llength $column_nets] [llength $gate_pins] [expr {[llength $leaf_nets] - [llength $gate_pins]}]]
+
+# The tree builder works below the branch buffers only, and the trunk is left
+# as it is.
+set ::env(CTS_ARGS) [list -clk_nets $leaf_nets -sink_clustering_enable -buf_list BUFx12_ASAP7_75t_L]

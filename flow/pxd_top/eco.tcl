@@ -1,0 +1,101 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# extracted parasitics at both corners, around the SDC
+set spef $::env(RESULTS_DIR)/6_final.spef
+proc read_parasitics {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+read_parasitics $spef
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+read_parasitics $spef
+
+proc timing_open {label} {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  set failing [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+  utl::info FLW 431 [format "%s: setup %.1f ps, hold %.1f ps, %d hold endpoints below zero" $label $setup $hold $failing]
+  expr {$setup < 0 || $hold < 0}
+}
+
+if {![timing_open "routed"]} {
+  utl::info FLW 432 "nothing to repair"
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
+# pins of every net, to find the nets that the repair changes
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set list {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend list "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,][$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+# repair
+set before [net_pins]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells HB*]
+repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Cells that the repair left alone are locked while the new and resized ones
+# are legalized, so that their wiring stays.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+timing_open "repaired, before routing"
+
+# incremental routing
+set after [net_pins]
+set touched 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
+utl::info FLW 433 "$touched nets to route again"
+global_route -end_incremental
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -1,0 +1,130 @@
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+
+# tile insertion delay
+# The tile's registers follow its clock pin by the mean of the shortest and
+# the longest clock path in its timing view.
+proc tile_insertion {library} {
+  set file [open $library]
+  set text [read $file]
+  close $file
+  set paths {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND;\s*cell_rise\(scalar\) .\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      utl::error FLW 411 "no $kind in $library"
+    }
+    lappend paths $value
+  }
+  expr {([lindex $paths 0] + [lindex $paths 1]) / 2}
+}
+set ::insertion(slow) [tile_insertion $::env(TILE_LIB_SLOW)]
+set ::insertion(fast) [tile_insertion $::env(TILE_LIB_FAST)]
+
+# mean arrival of a branch's registers at one corner (ps)
+proc branch_latency {name corner} {
+  lassign [dict get $::clock_groups $name] kind members
+  if {$kind eq "tile"} {
+    set pins [get_pins $members/clk]
+  } else {
+    set pins [lmap member $members {get_pins $member/CLK}]
+  }
+  worst_slack -max
+  set sum 0.0
+  foreach pin $pins {
+    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set sum [expr {$sum + [sta::time_sta_ui [dict get $arrival clk $corner]]}]
+  }
+  set mean [expr {$sum / [llength $pins]}]
+  if {$kind eq "tile"} {
+    set mean [expr {$mean + $::insertion($corner)}]
+  }
+  return $mean
+}
+
+proc tile_target {corner} {
+  set sum 0.0
+  for {set k 0} {$k < 8} {incr k} {
+    set sum [expr {$sum + [branch_latency clock_tile_$k $corner]}]
+  }
+  expr {$sum / 8}
+}
+
+# branch balancing
+# Every spine branch is delayed by a chain of buffers ahead of its branch
+# buffer until its registers meet the tiles' registers at SS. The chain
+# length follows from the measured delay of one chain buffer. Buffers are only
+# added, and a branch is left short by up to 0.4 of a buffer rather than
+# long by up to a half, so that the passes cannot oscillate.
+set delay_cell BUFx2_ASAP7_75t_L
+set step 20.0
+set branches {}
+dict for {name entry} $::clock_groups {
+  if {[lindex $entry 0] eq "registers"} {
+    lappend branches $name
+    set chain($name) 0
+  }
+}
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  set target [tile_target slow]
+  set moved 0.0
+  set added 0
+  foreach name $branches {
+    set before($name) [branch_latency $name slow]
+    set count($name) [expr {max(0, int(floor(($target - $before($name)) / $step + 0.4)))}]
+    set head [$block findInst $name]
+    lassign [$head getLocation] x y
+    set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+    for {set i 0} {$i < $count($name)} {incr i} {
+      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name/A] -location $location \
+        -buffer_name ${name}_delay -net_name ${name}_delay
+    }
+    incr chain($name) $count($name)
+    incr added $count($name)
+  }
+  if {!$added} break
+  detailed_placement
+  estimate_parasitics -placement
+  foreach name $branches {
+    if {$count($name)} {
+      set moved [expr {$moved + [branch_latency $name slow] - $before($name)}]
+    }
+  }
+  if {$moved / $added > 5.0} {
+    set step [expr {$moved / $added}]
+  }
+  utl::info FLW 412 [format "balance pass %d: target %.1f ps, %d chain buffers added, %.1f ps a chain buffer" \
+    $pass $target $added $step]
+}
+
+# branch report
+foreach corner {slow fast} {
+  set target [tile_target $corner]
+  foreach name [concat [lmap k {0 1 2 3 4 5 6 7} {string cat clock_tile_ $k}] $branches] {
+    set latency [branch_latency $name $corner]
+    utl::info FLW 413 [format "%s %-16s %7.1f ps, %+6.1f ps from the tiles' mean, chain %d" \
+      $corner $name $latency [expr {$latency - $target}] [expr {[info exists chain($name)] ? $chain($name) : 0}]]
+  }
+}
+
+# port budgets against the balanced tree
+read_sdc $::env(TOP_SDC)
+
+# The HB delay cells, which the platform's *xp* pattern bars, mend a hold miss
+# in one cell where buffers need several, so they are freed for this repair
+# alone.
+unset_dont_use [get_lib_cells HB*]
+repair_timing_helper
+set_dont_use [get_lib_cells HB*]
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# supply pins of the tree and repair buffers
+global_connect
+
+report_clock_skew -include_internal_latency
+utl::info FLW 414 [format "after the tree: setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
