@@ -94,3 +94,32 @@ mode = "func"
 workload = "test=$power_run"
 from_ns = "${power_run}_start_ns"
 to_ns = "${power_run}_end_ns"
+# The tile is fed where the top's M7 straps cross its M6 supply pins: VDD
+# straps 1.852 + 9.088k um and VSS straps 6.396 + 9.088k um from the tile's
+# west edge (flow/pxd_top/pdn.tcl), on the centre line of each M6 strap.
+sources.VDD = [
+  ["M6", 1.852, 1.296], ["M6", 10.940, 1.296], ["M6", 20.028, 1.296], ["M6", 29.116, 1.296], ["M6", 38.204, 1.296], ["M6", 47.292, 1.296],
+  ["M6", 1.852, 8.976], ["M6", 10.940, 8.976], ["M6", 20.028, 8.976], ["M6", 29.116, 8.976], ["M6", 38.204, 8.976], ["M6", 47.292, 8.976],
+  ["M6", 1.852, 16.656], ["M6", 10.940, 16.656], ["M6", 20.028, 16.656], ["M6", 29.116, 16.656], ["M6", 38.204, 16.656], ["M6", 47.292, 16.656],
+  ["M6", 1.852, 24.336], ["M6", 10.940, 24.336], ["M6", 20.028, 24.336], ["M6", 29.116, 24.336], ["M6", 38.204, 24.336], ["M6", 47.292, 24.336],
+  ["M6", 1.852, 32.016], ["M6", 10.940, 32.016], ["M6", 20.028, 32.016], ["M6", 29.116, 32.016], ["M6", 38.204, 32.016], ["M6", 47.292, 32.016],
+  ["M6", 1.852, 39.696], ["M6", 10.940, 39.696], ["M6", 20.028, 39.696], ["M6", 29.116, 39.696], ["M6", 38.204, 39.696], ["M6", 47.292, 39.696],
+  ["M6", 1.852, 47.376], ["M6", 10.940, 47.376], ["M6", 20.028, 47.376], ["M6", 29.116, 47.376], ["M6", 38.204, 47.376], ["M6", 47.292, 47.376],
+  ["M6", 1.852, 55.056], ["M6", 10.940, 55.056], ["M6", 20.028, 55.056], ["M6", 29.116, 55.056], ["M6", 38.204, 55.056], ["M6", 47.292, 55.056],
+  ["M6", 1.852, 62.736], ["M6", 10.940, 62.736], ["M6", 20.028, 62.736], ["M6", 29.116, 62.736], ["M6", 38.204, 62.736], ["M6", 47.292, 62.736],
+  ["M6", 1.852, 70.416], ["M6", 10.940, 70.416], ["M6", 20.028, 70.416], ["M6", 29.116, 70.416], ["M6", 38.204, 70.416], ["M6", 47.292, 70.416],
+  ["M6", 1.852, 78.096], ["M6", 10.940, 78.096], ["M6", 20.028, 78.096], ["M6", 29.116, 78.096], ["M6", 38.204, 78.096], ["M6", 47.292, 78.096],
+]
+sources.VSS = [
+  ["M6", 6.396, 6.416], ["M6", 15.484, 6.416], ["M6", 24.572, 6.416], ["M6", 33.660, 6.416], ["M6", 42.748, 6.416], ["M6", 51.836, 6.416],
+  ["M6", 6.396, 14.096], ["M6", 15.484, 14.096], ["M6", 24.572, 14.096], ["M6", 33.660, 14.096], ["M6", 42.748, 14.096], ["M6", 51.836, 14.096],
+  ["M6", 6.396, 21.776], ["M6", 15.484, 21.776], ["M6", 24.572, 21.776], ["M6", 33.660, 21.776], ["M6", 42.748, 21.776], ["M6", 51.836, 21.776],
+  ["M6", 6.396, 29.456], ["M6", 15.484, 29.456], ["M6", 24.572, 29.456], ["M6", 33.660, 29.456], ["M6", 42.748, 29.456], ["M6", 51.836, 29.456],
+  ["M6", 6.396, 37.136], ["M6", 15.484, 37.136], ["M6", 24.572, 37.136], ["M6", 33.660, 37.136], ["M6", 42.748, 37.136], ["M6", 51.836, 37.136],
+  ["M6", 6.396, 44.816], ["M6", 15.484, 44.816], ["M6", 24.572, 44.816], ["M6", 33.660, 44.816], ["M6", 42.748, 44.816], ["M6", 51.836, 44.816],
+  ["M6", 6.396, 52.496], ["M6", 15.484, 52.496], ["M6", 24.572, 52.496], ["M6", 33.660, 52.496], ["M6", 42.748, 52.496], ["M6", 51.836, 52.496],
+  ["M6", 6.396, 60.176], ["M6", 15.484, 60.176], ["M6", 24.572, 60.176], ["M6", 33.660, 60.176], ["M6", 42.748, 60.176], ["M6", 51.836, 60.176],
+  ["M6", 6.396, 67.856], ["M6", 15.484, 67.856], ["M6", 24.572, 67.856], ["M6", 33.660, 67.856], ["M6", 42.748, 67.856], ["M6", 51.836, 67.856],
+  ["M6", 6.396, 75.536], ["M6", 15.484, 75.536], ["M6", 24.572, 75.536], ["M6", 33.660, 75.536], ["M6", 42.748, 75.536], ["M6", 51.836, 75.536],
+  ["M6", 6.396, 83.216], ["M6", 15.484, 83.216], ["M6", 24.572, 83.216], ["M6", 33.660, 83.216], ["M6", 42.748, 83.216], ["M6", 51.836, 83.216],
+]
