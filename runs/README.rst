@@ -116,3 +116,12 @@ Overflow and DRC counts come from routing and are blank before it.
      - 0
      - 0
      - 2,369
+   * - ``top_route``
+     - top
+     - detailed routing, clean
+     - +1.5
+     - 0
+     - +16.4
+     - 0
+     - 0
+     - 3,066

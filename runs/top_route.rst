@@ -28,8 +28,8 @@ The timing gate in ``flow/pxd_top/post_global_route.tcl`` (setup within 20 ps, h
 Detailed routing
 ----------------
 
-Detailed routing is far slower than the tile's and converges slowly.
-Each of the first three iterations took 24 to 30 minutes and needed about 22 GB:
+Detailed routing took 98 minutes on four threads, against 25 minutes on eight for the tile, and needed up to 23 GB.
+It ended clean, with 828 mm of signal wire and 469,916 vias:
 
 .. list-table::
    :header-rows: 1
@@ -39,18 +39,26 @@ Each of the first three iterations took 24 to 30 minutes and needed about 22 GB:
      - 1
      - 2
      - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
    * - violations
      - 23,006
      - 7,984
      - 7,151
-     - 3,972 at 60%
-   * - elapsed
-     - 24 min
-     - 30 min
-     - 17 min
-     -
+     - 800
+     - 72
+     - 14
+     - 10
+     - 3
+     - 3
+     - 0
 
-Most markers are end-of-line keep-out, shorts and spacing on M2 and M3:
+The first three iterations took 24, 30 and 18 minutes.
+Most early markers were end-of-line keep-out, shorts and spacing on M2 and M3:
 
 .. code-block:: text
 
@@ -58,5 +66,40 @@ Most markers are end-of-line keep-out, shorts and spacing on M2 and M3:
    Short                1    706     33    289      4    201      2     16      1      3      0
    eolKeepOut           0   2985      0    636      0    567      0     63      0     15      0
 
-The cause was not located in this run.
-A likely place is the port strip below the tiles, 15 rows that hold the depth-link port buffers and the 2,488 hold buffers of the tree stage, most of them on the tiles' depth inputs and scan inputs.
+Where they lay was not examined, since the router cleared them.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - After the tree
+     - After global routing
+     - Routed
+   * - setup WNS at SS, ``func``
+     - +3.7 ps
+     - +1.5 ps
+     - not read
+   * - hold WNS
+     - +8.4 ps at FF
+     - +16.4 ps
+     - not read
+   * - overflow
+     -
+     - 0
+     -
+   * - routing violations
+     -
+     -
+     - 0
+   * - cell area of the top's own cells, taps included
+     - 2,681 um2
+     - 3,066 um2
+     - 3,066 um2
+
+Area is the flow's design area less the eight tile instances (36,386 um2).
+The tile's final database and views were written again while the top routed (6_final.gds at 07:57, views at 08:00), so ``make top-final`` started over from synthesis, as the flow's dependencies on the tile's LEF and Liberty require.
+That rebuild was stopped in global placement, because it would not have finished in the time given, and the routed database above (5_route.odb) rests on the tile's earlier views.
+Not done: fill, extraction, the GDS, timing with extracted parasitics, the ECO stage, flat timing and sign-off on the routed top.

@@ -103,3 +103,99 @@ mode = "func"
 workload = "test=$power_run"
 from_ns = "${power_run}_start_ns"
 to_ns = "${power_run}_end_ns"
+# bumps on the 50 um array, three points along the M9 strap under each,
+# as make top-power-sources writes them (flow/pxd_top/power_sources.tcl)
+sources.VDD = [
+  ["M9", 23.060, 8.935],
+  ["M9", 23.060, 14.935],
+  ["M9", 23.060, 20.935],
+  ["M9", 23.060, 108.935],
+  ["M9", 23.060, 114.935],
+  ["M9", 23.060, 120.935],
+  ["M9", 73.060, 58.935],
+  ["M9", 73.060, 64.935],
+  ["M9", 73.060, 70.935],
+  ["M9", 123.060, 8.935],
+  ["M9", 123.060, 14.935],
+  ["M9", 123.060, 20.935],
+  ["M9", 123.060, 108.935],
+  ["M9", 123.060, 114.935],
+  ["M9", 123.060, 120.935],
+  ["M9", 173.060, 58.935],
+  ["M9", 173.060, 64.935],
+  ["M9", 173.060, 70.935],
+  ["M9", 223.060, 8.935],
+  ["M9", 223.060, 14.935],
+  ["M9", 223.060, 20.935],
+  ["M9", 223.060, 108.935],
+  ["M9", 223.060, 114.935],
+  ["M9", 223.060, 120.935],
+  ["M9", 273.060, 58.935],
+  ["M9", 273.060, 64.935],
+  ["M9", 273.060, 70.935],
+  ["M9", 323.060, 8.935],
+  ["M9", 323.060, 14.935],
+  ["M9", 323.060, 20.935],
+  ["M9", 323.060, 108.935],
+  ["M9", 323.060, 114.935],
+  ["M9", 323.060, 120.935],
+  ["M9", 373.060, 58.935],
+  ["M9", 373.060, 64.935],
+  ["M9", 373.060, 70.935],
+  ["M9", 423.060, 8.935],
+  ["M9", 423.060, 14.935],
+  ["M9", 423.060, 20.935],
+  ["M9", 423.060, 108.935],
+  ["M9", 423.060, 114.935],
+  ["M9", 423.060, 120.935],
+  ["M9", 473.060, 58.935],
+  ["M9", 473.060, 64.935],
+  ["M9", 473.060, 70.935],
+]
+sources.VSS = [
+  ["M9", 28.060, 58.935],
+  ["M9", 28.060, 64.935],
+  ["M9", 28.060, 70.935],
+  ["M9", 78.060, 8.935],
+  ["M9", 78.060, 14.935],
+  ["M9", 78.060, 20.935],
+  ["M9", 78.060, 108.935],
+  ["M9", 78.060, 114.935],
+  ["M9", 78.060, 120.935],
+  ["M9", 128.060, 58.935],
+  ["M9", 128.060, 64.935],
+  ["M9", 128.060, 70.935],
+  ["M9", 178.060, 8.935],
+  ["M9", 178.060, 14.935],
+  ["M9", 178.060, 20.935],
+  ["M9", 178.060, 108.935],
+  ["M9", 178.060, 114.935],
+  ["M9", 178.060, 120.935],
+  ["M9", 228.060, 58.935],
+  ["M9", 228.060, 64.935],
+  ["M9", 228.060, 70.935],
+  ["M9", 278.060, 8.935],
+  ["M9", 278.060, 14.935],
+  ["M9", 278.060, 20.935],
+  ["M9", 278.060, 108.935],
+  ["M9", 278.060, 114.935],
+  ["M9", 278.060, 120.935],
+  ["M9", 328.060, 58.935],
+  ["M9", 328.060, 64.935],
+  ["M9", 328.060, 70.935],
+  ["M9", 378.060, 8.935],
+  ["M9", 378.060, 14.935],
+  ["M9", 378.060, 20.935],
+  ["M9", 378.060, 108.935],
+  ["M9", 378.060, 114.935],
+  ["M9", 378.060, 120.935],
+  ["M9", 428.060, 58.935],
+  ["M9", 428.060, 64.935],
+  ["M9", 428.060, 70.935],
+  ["M9", 478.060, 8.935],
+  ["M9", 478.060, 14.935],
+  ["M9", 478.060, 20.935],
+  ["M9", 478.060, 108.935],
+  ["M9", 478.060, 114.935],
+  ["M9", 478.060, 120.935],
+]
