@@ -220,6 +220,8 @@ After global placement, ``flow/common/scan_stitch.tcl`` cuts the scan flops into
 The tie on ``scan_out`` from the RTL is removed, and each scan port keeps a port buffer.
 ``SDFH`` has only an inverted output, so every flop inverts the shifted data, and a chain of n flops inverts it n times.
 The chain order is written to ``scan_chains.rpt`` in the flow's reports.
+Before the clock tree, ``flow/common/scan_reorder.tcl`` (called from ``flow/pxd_tile/pre_cts.tcl``) restitches the placed flops so that the flops behind each clock gate follow one another in their chain, ordered by location.
+Chains stitched by location alone hopped between the interleaved warp-queue entries, and their shift paths between gated branches needed about 2,300 hold buffers; grouped by gate, 361 (runs/tile_cts.rst).
 
 Flow
 ~~~~
@@ -253,6 +255,9 @@ Cells are LVT, with SLVT allowed where repair needs it.
 ``DONT_USE_CELLS`` is given on make's command line, because the platform sets it after the design's config.
 It adds ``DFFHQx4`` to the platform's list and drops ``SDF*``, so that the resizer can size the scan flops.
 After the clock tree, the flow's own repair is skipped, and ``flow/pxd_tile/post_cts.tcl`` reads the SDC again with ``clock_tree_built`` set before it repairs, so that port budgets count from the built tree.
+The tree is built of ``BUFx12`` cells with the clock wires estimated on M5 (``set_wire_rc -clock -layer M5``), because the platform's default estimate spread one queue entry's flops over 31 ps.
+Hold is repaired 8 ps past zero, and the ``HB`` delay cells are allowed in that repair alone, for the input registers whose minimum input delay of 0 leaves about 21 ps to add.
+``make tile-cts``, ``tile-route``, ``tile-final`` and ``tile-eco`` continue the flow, the last being the scripted repair of the routed database (flow/pxd_tile/eco.tcl).
 
 The CI gate fails on a constraint that matches nothing, an unconstrained endpoint, a misplaced macro or a supply pin off its net, with each of the three SDC files.
 OpenSTA passes no clock edge through an ICG whose SE is held at 1, so with the ``shift`` SDC it reports every register behind a clock gate as unconstrained.
