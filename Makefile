@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 LEVELS := pxd_tile pxd_top
 
-.PHONY: help test function mutants signoff model xcheck vt-check tile-abstract-placed
+.PHONY: help test function mutants signoff handoff model xcheck vt-check tile-abstract-placed
 
 help:
 	@echo "make test       checks run on every landing (function, mutants, tile placement, early sign-off)"
@@ -12,6 +12,8 @@ help:
 	@echo "make model      protocol models (outside CI)"
 	@echo "make xcheck     four-state simulation: no control output unknown after reset"
 	@echo "make vt-check   SLVT share of the final tile and top"
+	@echo "make signoff    both levels to GDS, the whole sign-off of each, the own checks and the hand-off views"
+	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
 
 -include flow/flow.mk
 -include flow/top.mk
@@ -47,3 +49,32 @@ TOP_FINAL_DB = build/pxd_top/results/6_final.odb
 vt-check:
 	CHECK_DB=$(TILE_FINAL_DB) openroad -no_splash -exit scripts/check_vt_share.tcl
 	CHECK_DB=$(TOP_FINAL_DB) openroad -no_splash -exit scripts/check_vt_share.tcl
+
+# sign-off from a clean checkout
+signoff:
+	scripts/full_signoff.sh
+
+# views for integration
+HANDOFF = build/handoff
+TILE_BASE = build/pxd_tile/results/asap7/pxd_tile/base
+TOP_BASE = build/pxd_top/results
+
+handoff:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/pxd_tile $(HANDOFF)/pxd_top
+	cp $(TILE_BASE)/6_final.gds $(HANDOFF)/pxd_tile/pxd_tile.gds
+	cp $(TILE_BASE)/6_final.v $(HANDOFF)/pxd_tile/pxd_tile.v
+	cp $(TILE_BASE)/6_final.spef $(HANDOFF)/pxd_tile/pxd_tile.spef
+	cp build/pxd_tile/abstract/pxd_tile.lef build/pxd_tile/abstract/pxd_tile_*.lib $(HANDOFF)/pxd_tile/
+	cp constraints/pxd_tile.sdc constraints/pxd_tile.func.sdc constraints/pxd_tile.shift.sdc $(HANDOFF)/pxd_tile/
+	cp $(TOP_BASE)/6_final.gds $(HANDOFF)/pxd_top/pxd_top.gds
+	cp $(TOP_BASE)/6_final.v $(HANDOFF)/pxd_top/pxd_top.v
+	cp $(TOP_BASE)/6_final.spef $(HANDOFF)/pxd_top/pxd_top.spef
+	cp build/pxd_top/abstract/pxd_top.lef build/pxd_top/abstract/pxd_top_*.lib $(HANDOFF)/pxd_top/
+	cp constraints/pxd_top.func.sdc constraints/pxd_top.shift.sdc $(HANDOFF)/pxd_top/
+	cp build/signoff/pxd_tile/ir/VDD.voltage.csv $(HANDOFF)/pxd_tile/ir_virus_VDD.csv
+	cp build/signoff/pxd_tile/ir/VSS.voltage.csv $(HANDOFF)/pxd_tile/ir_virus_VSS.csv
+	cp build/signoff/pxd_top/ir/VDD.voltage.csv $(HANDOFF)/pxd_top/ir_virus_VDD.csv
+	cp build/signoff/pxd_top/ir/VSS.voltage.csv $(HANDOFF)/pxd_top/ir_virus_VSS.csv
+	cp build/instance_ir/table.rst $(HANDOFF)/tile_instance_power.rst
+	cd $(HANDOFF) && find . -type f | sort | xargs md5sum > MANIFEST

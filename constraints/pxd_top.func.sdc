@@ -12,8 +12,12 @@ set_timing_derate -late 1.05
 set_case_analysis 0 [get_ports scan_enable]
 
 # neighbours' port buffers and pins
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# The timing views are written with port_drivers set to 0, because
+# write_timing_model adds the clock driver's delay to every arc.
+if {![info exists port_drivers] || $port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -28,7 +28,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   LOG_DIR=$(TOP_BUILD)/logs \
   REPORTS_DIR=$(TOP_BUILD)/reports \
   OBJECTS_DIR=$(TOP_BUILD)/objects \
-  NUM_CORES=4 \
+  NUM_CORES=8 \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_GDS):
@@ -37,34 +37,68 @@ $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_GDS):
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-timing top-flat-timing top-report top-check top-power-sources top-clean
 
-top-synth: $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
+# Each stage restarts when the content of its inputs changes, the tile's
+# views included, as in the tile's flow.
+TOP_STAMPS = $(TOP_BUILD)/stamps
+define top_digest
+$(TOP_STAMPS)/$(1).md5: FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+TOP_RTL = $(foreach module,pxd_pkg pxd_clock_gate pxd_ring_node pxd_reset_sync pxd_ring_stage pxd_request_mirror pxd_core_arbiter pxd_egress pxd_top,$(TOP_ROOT)/rtl/$(module).sv)
+TOP_HOOKS = $(TOP_ROOT)/flow/pxd_top
+TOP_SETTINGS = $(TOP_HOOKS)/config.mk $(TOP_ROOT)/constraints/pxd_top.func.sdc
+$(eval $(call top_digest,synth,$(TOP_SETTINGS) $(TOP_RTL) $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)))
+$(eval $(call top_digest,floorplan,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,post_floorplan.tcl floorplan.tcl pdn.tcl bumps.tcl) $(TOP_ROOT)/flow/common/scan_swap.tcl))
+$(eval $(call top_digest,place,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,pins.tcl global_place.tcl) $(TOP_ROOT)/flow/common/scan_stitch.tcl))
+$(eval $(call top_digest,cts,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,clock_tree.tcl post_cts.tcl)))
+$(eval $(call top_digest,route,$(TOP_SETTINGS) $(TOP_HOOKS)/post_global_route.tcl))
+$(eval $(call top_digest,final,$(TOP_SETTINGS) $(TOP_HOOKS)/final_report.tcl $(TILE_GDS)))
+$(eval $(call top_digest,eco,$(TOP_SETTINGS) $(TOP_HOOKS)/eco.tcl))
+
+top-synth: $(TOP_RESULTS)/1_synth.odb
+top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
+top-place: $(TOP_RESULTS)/3_place.odb
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_STAMPS)/final.done
+top-eco: $(TOP_STAMPS)/eco.done
+
+# stages
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.md5 | $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
+	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
 
-top-floorplan: top-synth
-	$(TOP_ORFS) floorplan
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorplan.md5
+	$(TOP_ORFS) do-floorplan
 
-top-place: top-floorplan
-	$(TOP_ORFS) place
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.md5
+	$(TOP_ORFS) do-place
 
-top-cts: top-place
-	$(TOP_ORFS) cts
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.md5
+	$(TOP_ORFS) do-cts
 
 # global routing stops on overflow, and its hook stops on timing, before
 # detailed routing starts
-top-route: top-cts
-	$(TOP_ORFS) route
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route.md5
+	$(TOP_ORFS) do-route
 
-top-final: top-route $(TILE_GDS)
-	$(TOP_ORFS) finish
+$(TOP_STAMPS)/final.done: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.md5 | $(TILE_GDS)
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+	touch $@
 
 # The ECO starts again from the routed database each time. Its result takes
 # the place of the fill step's, and the final report and the GDS are made
 # again from it.
-top-eco: top-route $(TILE_GDS)
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/final.done $(TOP_STAMPS)/eco.md5
 	$(TOP_ORFS) do-finish
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/pxd_top/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(TOP_ORFS) do-6_report
 	$(TOP_ORFS) do-gds
+	touch $@
 
 # both modes at both corners on a stage's database
 TOP_TIMING_STAGE ?= 6_final
@@ -111,3 +145,22 @@ top-power-sources: top-floorplan
 
 top-clean:
 	rm -rf $(TOP_BUILD)
+
+# views for integration, one corner a session
+TOP_VIEWS = $(TOP_BUILD)/abstract
+TOP_ABSTRACT = $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/pxd_top/abstract.tcl ABSTRACT_DB=$(TOP_RESULTS)/6_final.odb \
+  ABSTRACT_DIR=$(TOP_VIEWS) ABSTRACT_SDC=$(TOP_ROOT)/constraints/pxd_top.func.sdc TILE_LIB_TYPICAL=$(TILE_VIEWS)/pxd_tile_typical.lib
+
+.PHONY: top-abstract top-scan-check
+
+top-abstract:
+	$(TOP_ABSTRACT) RUN_LOG_NAME_STEM=abstract_lef ABSTRACT_VIEW=lef
+	$(TOP_ABSTRACT) RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_VIEW=slow
+	$(TOP_ABSTRACT) RUN_LOG_NAME_STEM=abstract_fast ABSTRACT_VIEW=fast
+	$(TOP_ABSTRACT) RUN_LOG_NAME_STEM=abstract_typical ABSTRACT_VIEW=typical
+
+# scan shift through the spine's chains and every tile's, on both final netlists
+top-scan-check:
+	python3 $(TOP_ROOT)/scripts/scan_shift.py --top pxd_top --netlist $(TOP_RESULTS)/6_final.v \
+	  --chains $(TOP_BUILD)/reports/scan_chains.rpt --macro pxd_tile --macro-netlist $(TILE_FINAL)/6_final.v \
+	  --macro-chains $(TOP_ROOT)/build/pxd_tile/reports/asap7/pxd_tile/base/scan_chains.rpt --work $(TOP_BUILD)/scan_shift

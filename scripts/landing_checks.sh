@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# checks made on every landing: sign-off of the function at both levels, the
-# tile flow through placement with its own checks, and early sign-off of the
-# constraints at both levels
+# checks made on every landing: function, coverage and mutants at both
+# levels, the tile flow through placement with its own checks, and early
+# sign-off of the constraints at both levels
 set -u
 cd "$(dirname "$0")/.."
 log=build/ci
@@ -25,6 +25,8 @@ function_checks() {
     step xcheck scripts/xcheck.sh
     step tile_function signoff run signoff/pxd_tile.toml --only lock,design,bench -j 3 --out build/signoff/ci_tile_function
     step top_function signoff run signoff/pxd_top.toml --only lock,design,bench -j 3 --out build/signoff/ci_top_function
+    step tile_coverage signoff run signoff/pxd_tile.toml --only coverage -j 3 --out build/signoff/ci_tile_coverage
+    step top_coverage signoff run signoff/pxd_top.toml --only coverage -j 3 --out build/signoff/ci_top_coverage
     step top_mutants signoff run signoff/pxd_top.toml --only mutants -j 3 --out build/signoff/ci_top_mutants
     step tile_mutants signoff run signoff/pxd_tile.toml --only mutants -j 3 --out build/signoff/ci_tile_mutants
 }
@@ -46,7 +48,7 @@ function_checks &
 layout_checks &
 wait
 
-expected="xcheck tile_function top_function top_mutants tile_mutants tile_place tile_flow_gate tile_floorplan tile_early tile_abstract top_synth top_early"
+expected="xcheck tile_function top_function tile_coverage top_coverage top_mutants tile_mutants tile_place tile_flow_gate tile_floorplan tile_early tile_abstract top_synth top_early"
 passed=0
 failed=0
 for name in $expected; do

@@ -26,7 +26,8 @@ def read_chains(report):
         for line in file:
             fields = line.split()
             if fields and fields[0] == "chain":
-                chains.append({"in": fields[2], "out": fields[3], "flops": []})
+                chains.append({"in": fields[2], "out": fields[3], "flops": [],
+                               "inversions": int(fields[fields.index("inversions") + 1])})
             elif fields:
                 chains[-1]["flops"].append(fields[0])
     return chains
@@ -52,14 +53,45 @@ def read_ports(netlist, top):
     return ports
 
 
-def scan_flops(netlist):
+def scan_flops(netlist, top):
     flops = set()
+    inside = False
     with open(netlist) as file:
         for line in file:
-            match = re.match(r"\s*SDFH\w+\s+(\S+)", line)
-            if match:
-                flops.add(match.group(1).lstrip("\\"))
+            if line.startswith(f"module {top} ") or line.startswith(f"module {top}("):
+                inside = True
+            elif inside and line.startswith("endmodule"):
+                break
+            elif inside:
+                match = re.match(r"\s*SDFH\w+\s+(\S+)", line)
+                if match:
+                    flops.add(match.group(1).lstrip("\\"))
     return flops
+
+
+def macro_instances(netlist, top, module):
+    names = []
+    inside = False
+    with open(netlist) as file:
+        for line in file:
+            if line.startswith(f"module {top} ") or line.startswith(f"module {top}("):
+                inside = True
+            elif inside and line.startswith("endmodule"):
+                break
+            elif inside:
+                match = re.match(rf"\s*{module}\s+(\S+)\s*\(", line)
+                if match:
+                    names.append(match.group(1).lstrip("\\"))
+    return names
+
+
+def check_chains(chains, netlist, top, report):
+    on_chains = [flop.replace("\\", "") for chain in chains for flop in chain["flops"]]
+    in_netlist = {flop.replace("\\", "") for flop in scan_flops(netlist, top)}
+    if not in_netlist:
+        fail(f"no scan flops in module {top} of {netlist}")
+    if len(on_chains) != len(set(on_chains)) or set(on_chains) != in_netlist:
+        fail(f"{len(in_netlist)} scan flops in {top}, {len(set(on_chains))} on the chains of {report}")
 
 
 def make_models(work):
@@ -117,6 +149,9 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--top", default="pxd_tile")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--macro", help="module of a hardened block that the top instantiates")
+    parser.add_argument("--macro-netlist", help="final netlist of that block")
+    parser.add_argument("--macro-chains", help="chain report of that block")
     arguments = parser.parse_args()
 
     netlist = os.path.abspath(arguments.netlist)
@@ -128,10 +163,34 @@ def main():
     chains = read_chains(report)
     if not chains:
         fail(f"no chains in {report}")
-    on_chains = [flop.replace("\\", "") for chain in chains for flop in chain["flops"]]
-    in_netlist = {flop.replace("\\", "") for flop in scan_flops(netlist)}
-    if len(on_chains) != len(set(on_chains)) or set(on_chains) != in_netlist:
-        fail(f"{len(in_netlist)} scan flops in the netlist, {len(set(on_chains))} on the chains of {report}")
+    check_chains(chains, netlist, arguments.top, report)
+
+    # Chain j of block instance k is brought to scan_in[k * n + j] and
+    # scan_out[k * n + j] of the top, with n chains in each block.
+    sources = [netlist]
+    if arguments.macro:
+        if not (arguments.macro_netlist and arguments.macro_chains):
+            fail("--macro needs --macro-netlist and --macro-chains")
+        macro_chains = read_chains(arguments.macro_chains)
+        if not macro_chains:
+            fail(f"no chains in {arguments.macro_chains}")
+        check_chains(macro_chains, arguments.macro_netlist, arguments.macro, arguments.macro_chains)
+        instances = macro_instances(netlist, arguments.top, arguments.macro)
+        if not instances:
+            fail(f"no instance of {arguments.macro} in {netlist}")
+        for instance in instances:
+            index = int(re.search(r"(\d+)$", instance).group(1))
+            for number, chain in enumerate(macro_chains):
+                port = index * len(macro_chains) + number
+                chains.append({"in": f"scan_in[{port}]", "out": f"scan_out[{port}]",
+                               "flops": [f"{instance}/{flop}" for flop in chain["flops"]],
+                               "inversions": chain["inversions"]})
+        sources.append(os.path.abspath(arguments.macro_netlist))
+    chains.sort(key=lambda chain: int(re.search(r"\[(\d+)\]", chain["in"]).group(1)))
+    for number, chain in enumerate(chains):
+        for side in ("in", "out"):
+            if chain[side] != f"scan_{side}[{number}]":
+                fail(f"chain {number} is brought to {chain[side]}")
 
     # stimulus and expected bits, one line a cycle, chain 0 rightmost
     # Every SDFH inverts, so a chain of n flops returns its input n cycles
@@ -148,7 +207,7 @@ def main():
             bits = []
             for chain, length in enumerate(lengths):
                 source = cycle - length + 1
-                bits.append("x" if source < 0 else str(stimulus[source][chain] ^ (length % 2)))
+                bits.append("x" if source < 0 else str(stimulus[source][chain] ^ (chains[chain]["inversions"] % 2)))
             file.write("".join(reversed(bits)) + "\n")
 
     # testbench
@@ -224,7 +283,7 @@ endmodule
 
     models = make_models(work)
     binary = os.path.join(work, "scan_shift.vvp")
-    subprocess.run(["iverilog", "-g2012", "-o", binary, "-s", "scan_shift_tb", bench, netlist, models], check=True)
+    subprocess.run(["iverilog", "-g2012", "-o", binary, "-s", "scan_shift_tb", bench, *sources, models], check=True)
     result = subprocess.run(["vvp", "-n", binary], capture_output=True, text=True)
     print(result.stdout, end="")
     lines = [line for line in result.stdout.splitlines() if line.startswith("SCAN ")]

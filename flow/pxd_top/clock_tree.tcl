@@ -7,10 +7,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
 
+# A buffer drives the net of its branch's name. Instances and nets must not
+# share a name, which Verilog forbids in the written netlist.
 proc clock_buffer {name cell x y input} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_buffer]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input

@@ -74,12 +74,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
   foreach name $branches {
     set before($name) [branch_latency $name slow]
     set count($name) [expr {max(0, int(floor(($target - $before($name)) / $step + 0.4)))}]
-    set head [$block findInst $name]
+    set head [$block findInst ${name}_buffer]
     lassign [$head getLocation] x y
     set location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
     for {set i 0} {$i < $count($name)} {incr i} {
-      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name/A] -location $location \
-        -buffer_name ${name}_delay -net_name ${name}_delay
+      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins ${name}_buffer/A] -location $location \
+        -buffer_name ${name}_delay -net_name ${name}_delay_net
     }
     incr chain($name) $count($name)
     incr added $count($name)
