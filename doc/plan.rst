@@ -136,6 +136,33 @@ The spine is 38.09 um deep along the north edge, with an egress region above eac
 The beat buses (8 x 142 wires) run along the row on M4 and M6 in the spine and on M6 over the tiles, in horizontal bands that hold a third of the tile's M6 tracks (440 of 1,320).
 The derivations of the outline, the pins, the bands and the port budgets are in doc/constraints.rst.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 949be41, the last change to rtl/, which removed assertions that fired before reset in gate-level simulation.
+The first full pass through both levels called for no further RTL change: the tile's whole sign-off run found none, and the top's open items lie in layout and in the testbench.
+From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and it reopens the layout of every level that contains it.
+The freeze fixes these outlines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um2)
+     - Core (um)
+     - Core area (um2)
+   * - ``pxd_tile``
+     - 53.838 x 84.48
+     - 4,548.2
+     - 51.678 x 82.62
+     - 4,269.6
+   * - ``pxd_top``
+     - 501.12 x 129.87
+     - 65,080.5
+     - 500.04 x 128.79
+     - 64,400.2
+
 Clock tree
 ----------
 

@@ -62,6 +62,9 @@ foreach inst [$block getInsts] {
   if {![$inst isPlaced]} {
     incr unplaced
   }
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set utilization [expr {100.0 * $cell_area / ($width * $height)}]
@@ -167,10 +170,15 @@ foreach net [$block getNets] {
       }
     }
   }
+  # routed wires are read through the decoder, since dbWire has no shape
+  # list in Tcl
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+          && [[$decoder getLayer] getRoutingLevel] > $top_level} {
         incr above
       }
     }
