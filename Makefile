@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 LEVELS := pxd_tile pxd_top
 
-.PHONY: help test function mutants signoff handoff model xcheck vt-check tile-abstract-placed
+.PHONY: help test function mutants signoff handoff model xcheck vt-check tile-abstract-placed tile-instance-ir
 
 help:
 	@echo "make test       checks run on every landing (function, mutants, tile placement, early sign-off)"
@@ -42,6 +42,10 @@ tile-abstract-placed: tile-place
 # project checks
 xcheck:
 	scripts/xcheck.sh
+
+# the tile's power and IR with each instance's own virus activity
+tile-instance-ir:
+	python3 scripts/tile_instance_ir.py --parallel 2 --cores 3
 
 TILE_FINAL_DB = build/pxd_tile/results/asap7/pxd_tile/base/6_final.odb
 TOP_FINAL_DB = build/pxd_top/results/6_final.odb

@@ -1,8 +1,9 @@
 include = "signoff/pxd_tile.limits.toml"
-design = "designs/pxd_tile.json"
+design = "$tile_design"
 
 [vars]
 power_run = "virus"
+tile_design = "designs/pxd_tile.json"
 
 [files]
 synth = "build/pxd_tile/results/asap7/pxd_tile/base/1_synth.v"

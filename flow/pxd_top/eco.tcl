@@ -90,8 +90,8 @@ dict for {name pins} $after {
 }
 utl::info FLW 433 "$touched nets to route again"
 global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect
