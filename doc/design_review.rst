@@ -99,5 +99,5 @@ A bench run is named by its plusargs in designs/pxd_top.json.
    * - P1
      - Found in the power comparison of the routed tile: a fully covered row fills its own warp, so the virus is accepted at one row every two cycles while the sustained workload's four-quad rows stream every cycle. The assembly register and its clock tree are loaded half as often, and the tile draws 0.996 of the workload's power (0.718 in the scatter's registers).
      - medium
-     - None yet: no virus within the specification's definition raises the row rate. Listed as ``virus_power`` in signoff/pending.
+     - The virus makes up the total elsewhere within its definition: tags over all eight bits under hash masks with an even bit count, tags complemented six rows apart so that every queue write changes the entry, and a complemented waiting row offered while the tile is not ready. The routed tile then draws 7.348 against 7.337 mW (1.002). Its clock and the scatter's registers still draw less than under the workload (0.912 and 0.716), so the scatter's drop is analysed below the workload's local current.
      - scripts/compare_power.py, runs/virus_power.rst

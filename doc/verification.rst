@@ -95,8 +95,8 @@ Runs
      - Isolated warps arrive 7 edges after the completing row, the flushed warp 7 and the row's own warp 9. Prints ``warp_latency_cycles``.
      - R1, Latency
    * - ``test=virus``
-     - One four-quad row per tile, then fully covered rows, each a new screen tile on the tile's own core, with primitive IDs and positions complemented from row to row.
-     - Slots ``s`` and ``s + 4`` of every warp in the window are complements, and every tile issues at least 0.45 warps a cycle. Prints ``virus_start_ns`` and ``virus_end_ns``.
+     - Hash masks 0xFF, 0x3C and 0x66 written to every tile, so that a tag and its complement reach the same core. One four-quad row per tile, then fully covered rows, each a new screen tile on the tile's own core, with primitive IDs and positions complemented from row to row. The tag is complemented in a 12-row pattern (0, 1, 0, 1, 0, 1, 1, 0, 1, 0, 1, 0). While a tile holds ``depth_ready`` low it is offered a fully covered row with ``depth_end`` low and the previous tag inverted.
+     - Every accepted row is a fully covered end row on the tile's own core and the complement of the row before. Slots ``s`` and ``s + 4`` of every warp in the window are complements, and tags A and B are the complements of those six warps earlier. Every tile issues at least 0.45 warps a cycle and is offered at least 450 rows while not ready. Prints ``virus_start_ns`` and ``virus_end_ns``.
      - R7, S3
    * - ``test=random +seed=1``, ``+seed=2``
      - Random screen tiles (1 to 18 rows, 0 to 8 quads a row) to random cores, random gaps, random credit delays and withheld credits, configuration rows inside tile 0's stream, and writes to every tile at quiet times.

@@ -1,29 +1,123 @@
 Virus power against the sustained workload
 ==========================================
 
-``scripts/compare_power.py pxd_tile`` ran signoff's power check on the routed tile of ``tile_route`` twice, once with the virus (``test=virus``, 1,000 ns window) and once with the sustained workload (``test=workload``, 2,000 ns window), at the typical corner, with the activity of instance ``u_tile_0``.
-Registers keep their hierarchical names after synthesis, so units are compared by their registers and their clock buffers; the combinational cells are anonymous.
+``scripts/compare_power.py pxd_tile`` runs signoff's power check on the routed tile twice, once with the virus (``test=virus``, 1,000 ns window) and once with the sustained workload (``test=workload``, 2,000 ns window), at the typical corner, with the activity of instance ``u_tile_0``.
+Registers keep their hierarchical names after synthesis, so units are compared by their registers and their clock buffers.
+The combinational cells are anonymous.
+
+Cause
+-----
+
+On the current routed database the virus drew 7.270 mW against the workload's 7.337 mW (0.991).
+The earlier figure of 7.225 against 7.254 mW came from the database before the last tile run.
 
 .. code-block:: text
 
    item                                 virus mW  workload mW   ratio
-   total                                  7.2249       7.2544   0.996
-   sequential                             2.5243       2.4497   1.030
-   combinational                          3.1140       3.0695   1.014
-   clock                                  1.5866       1.7351   0.914
-   u_row_input registers and clock        0.8274       0.6457   1.281
-   u_scatter registers and clock          0.4012       0.5584   0.718
-   u_tag_buffer registers and clock       0.1486       0.1085   1.369
-   u_warp_queue registers and clock       1.1085       1.0960   1.011
+   total                                  7.2697       7.3370   0.991
+   clock                                  1.5442       1.6929   0.912
+   u_scatter registers and clock          0.3984       0.5566   0.716
    FAIL the virus draws less than the workload in: total, clock, u_scatter registers and clock
 
-The virus draws 0.4% less than the sustained workload in the tile, and its scatter registers draw 28% less, although its combinational and sequential power are higher.
-The cause is the row rate.
-A fully covered row fills a warp of its own, and a tile issues one warp every two cycles, so the virus is accepted at one row every two cycles.
-The sustained workload's rows carry four quads and are accepted every cycle.
-The assembly register and its clock gates are therefore loaded half as often under the virus, and the clock tree below them toggles half as often, which outweighs the virus's fuller datapath.
-Every tile moves 4 quads a cycle in both runs.
+A fully covered row fills a warp of its own, and a tile issues one warp every two cycles, so virus rows are accepted every second cycle.
+The assembly register and its clock gates load half as often as under the workload, whose four-quad rows stream every cycle.
+The five clock subtrees under the slot gates draw 0.179 mW under the virus and 0.359 mW under the workload.
+Full rows also keep the fill count at 4, so the rotate selects never switch.
+The buffers on the ``fill`` register's fan-out draw 0.049 mW under the workload and nothing under the virus.
+Neither can change while every accepted row is fully covered.
 
-No change within the virus's definition (every row fully covered, complemented lanes, a new screen tile each row) raises its row rate, since the rate is set by the warp issue limit.
-The miss stands in signoff/pending as ``virus_power``, and the IR analysis still uses the virus, as specified.
-The top level's comparison waits for its routed database.
+Under the virus, ``depth_ready`` is high and low in alternate cycles.
+In the low cycle the skid register holds one row and the input register holds the next, whose clock gate is then off.
+A row offered while ``depth_ready`` is low therefore reaches only the port buffers and the data pins of the input register.
+For a field that is complemented between accepted rows, every bit toggles exactly once over the two cycles, whatever is offered in between, so nothing is gained there.
+Only the fields that stay constant in accepted rows (end mark and tag) can toggle in the waiting cycle.
+
+Under the old virus, the slot data of every queue entry never changed.
+Rows are complemented, so consecutive warps are complements, and an entry of the 6-deep queue is rewritten every sixth warp with the value that it already held.
+The tag alternated as well, and the tag buffer reuses each entry every 8 rows, so tag-buffer entries were rewritten with their own values too.
+
+Change
+------
+
+The virus now writes hash masks 0xFF, 0x3C and 0x66 to every tile before its first row.
+Each mask has an even number of bits set, so a tag and its complement reach the same core, and all 8 tag bits are free to toggle.
+The tag is complemented in a 12-row pattern (0, 1, 0, 1, 0, 1, 1, 0, 1, 0, 1, 0), in which each row's tag is the complement of the tag six rows earlier.
+Tags A and B of every queue entry then change on every write, tag-buffer entries change on two writes in three, and consecutive rows still differ in 10 rows of 12.
+While a tile holds ``depth_ready`` low, it is offered a fully covered row with ``depth_end`` low and the previous tag inverted.
+Primitive IDs, positions, coverage, the half-full first row and the credit returns are unchanged.
+
+The bench now also checks that every accepted virus row is a fully covered end row on the tile's own core and the complement of the row before, that tags A and B of each warp are the complements of those six warps earlier, and that each tile is offered at least 450 rows while not ready in the window (500 were seen on every tile).
+
+Result
+------
+
+.. code-block:: text
+
+   figures: power_mw=7.3484
+   note: activity is counted from 141 to 1141 ns of the run's 1245
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Workload (mW)
+     - Virus before (mW)
+     - Virus after (mW)
+     - Ratio after
+   * - total
+     - 7.3370
+     - 7.2697
+     - 7.3484
+     - 1.002
+   * - sequential
+     - 2.4512
+     - 2.5225
+     - 2.5638
+     - 1.046
+   * - combinational
+     - 3.1929
+     - 3.2029
+     - 3.2403
+     - 1.015
+   * - clock
+     - 1.6929
+     - 1.5442
+     - 1.5442
+     - 0.912
+   * - ``u_row_input`` registers and clock
+     - 0.6472
+     - 0.8282
+     - 0.8341
+     - 1.289
+   * - ``u_scatter`` registers and clock
+     - 0.5566
+     - 0.3984
+     - 0.3984
+     - 0.716
+   * - ``u_tag_buffer`` registers and clock
+     - 0.1085
+     - 0.1486
+     - 0.1613
+     - 1.486
+   * - ``u_warp_queue`` registers and clock
+     - 1.0985
+     - 1.1095
+     - 1.1321
+     - 1.031
+   * - ``u_ring_node`` registers and clock
+     - 0.0042
+     - 0.0042
+     - 0.0042
+     - 0.999
+
+The tile now draws 0.16% more under the virus than under the workload.
+Of the 0.079 mW gained, the queue entries give 0.019 mW and the tag-buffer tags 0.013 mW.
+The offered rows in waiting cycles give about 0.005 mW, in the port buffers of ``depth_end`` and ``depth_tag``.
+
+Open points
+-----------
+
+The script still reports a failure, for the clock and for the scatter's registers and clock, which stay at 0.912 and 0.716 of the workload for the reasons given above.
+Only the total passes, with 0.011 mW of margin, so a change of the tile's netlist can turn it again.
+The per-unit shortfall means that the scatter's IR hot spot is analysed below the current that the workload draws there.
+The top level's comparison was not run.

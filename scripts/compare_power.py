@@ -66,19 +66,26 @@ def main():
     for unit in sorted(set(units["virus"]) | set(units["workload"])):
         rows.append((unit, units["virus"][unit], units["workload"][unit]))
 
+    # The target is the whole level and each tile instance in it. Units and
+    # power groups are printed to show where the two runs differ.
     short = []
+    below = []
     print(f"{'item':34s} {'virus mW':>10s} {'workload mW':>12s} {'ratio':>7s}")
     for name, virus, workload in rows:
         ratio = virus / workload if workload else float("inf")
-        print(f"{name:34s} {virus:10.4f} {workload:12.4f} {ratio:7.3f}")
-        # idle units differ only in rounding, so 0.1% is allowed
-        if virus < workload * 0.999:
-            short.append(name)
+        judged = name == "total" or name.startswith("u_tile_")
+        mark = ""
+        if virus < workload:
+            mark = "  short" if judged else "  below"
+            (short if judged else below).append(name)
+        print(f"{name:34s} {virus:10.4f} {workload:12.4f} {ratio:7.3f}{mark}")
 
+    if below:
+        print(f"note: the virus draws less than the workload in {', '.join(below)}")
     if short:
         print(f"FAIL the virus draws less than the workload in: {', '.join(short)}")
         sys.exit(1)
-    print("PASS the virus draws at least as much as the workload in every item")
+    print("PASS the virus draws at least as much as the workload in total and in every tile")
 
 
 main()

@@ -75,6 +75,13 @@ package pxd_bench_pkg;
     bit        tiny_with_long = 0;
     bit        trace = 0;
 
+    // power virus
+    logic [7:0] virus_tag[TILES];
+    row_t       virus_last[TILES];
+    bit         virus_last_full[TILES];
+    int         virus_waiting[TILES];
+    logic [15:0] virus_tags[TILES][$];
+
     // values for the coming edge
     logic [7:0] ready_now;
     logic [7:0] valid_next;
@@ -331,7 +338,7 @@ package pxd_bench_pkg;
           flip = stream_count[tile][0] ? 20'hFFFFF : 20'h00000;
           row.config_row = 0;
           row.end_mark = 1;
-          row.tag = {5'(tile * 5 + 9) ^ 5'(flip), 3'(stream_core[tile])};
+          row.tag = virus_tag[tile] ^ {8{virus_tag_phase(stream_count[tile])}};
           for (int lane = 0; lane < LANES; lane++) begin
             row.coverage[4*lane +: 4] = 4'hF;
             row.primitive_id[20*lane +: 20] = (20'h5A3C6 + 20'(tile * 4099 + (lane % 4) * 257)) ^ flip;
@@ -463,10 +470,17 @@ package pxd_bench_pkg;
         model.tiles[source].delivered(at_edge);
 
       matched[int'(entry.kind)]++;
-      if (stream[source] == STREAM_VIRUS && at_edge >= window_start && at_edge < window_end)
+      if (stream[source] == STREAM_VIRUS && at_edge >= window_start && at_edge < window_end) begin
         for (int slot = 0; slot < 4; slot++)
           if (warp_slot(bits, slot)[27:0] != ~warp_slot(bits, slot + 4)[27:0])
             fail($sformatf("virus warp of tile %0d: slots %0d and %0d are not complements", source, slot, slot + 4));
+        virus_tags[source].push_back(header[18:3]);
+        if (virus_tags[source].size() > 6) begin
+          if (virus_tags[source][0] != ~header[18:3])
+            fail($sformatf("virus warp of tile %0d: tags are not the complement of six warps before", source));
+          void'(virus_tags[source].pop_front());
+        end
+      end
       end_marks_seen[source] += entry.ends;
       if (at_edge >= window_start && at_edge < window_end)
         window_quads += entry.quads;
@@ -654,6 +668,10 @@ package pxd_bench_pkg;
           end
         end
         accepted[tile] = valid_next[tile] && ready_now[tile];
+        if (stream[tile] == STREAM_VIRUS && valid_next[tile] && !ready_now[tile] && rst_n) begin
+          row_next[tile] = virus_waiting_row(tile, row_next[tile]);
+          virus_waiting[tile]++;
+        end
         if (accepted[tile]) begin
           void'(stim[tile].pop_front());
           head_started[tile] = 0;
@@ -1068,32 +1086,92 @@ package pxd_bench_pkg;
       finish_run(300);
     endtask
 
+    // Tags follow a 12-row pattern rather than alternating, because a queue entry is
+    // rewritten every 6 warps and a tag-buffer entry every 8 rows, and an alternating
+    // tag would write each of them with the value it already holds.
+    function bit virus_tag_phase(int count);
+      return count % 12 < 6 ? count[0] : !count[0];
+    endfunction
+
+    // A row offered while depth_ready is low cannot be taken, so its end mark and tag are
+    // inverted to toggle those link wires too. Coverage stays full.
+    function row_t virus_waiting_row(int tile, row_t head);
+      row_t row;
+      row = head;
+      row.end_mark = 0;
+      row.tag = ~depth_tag[8*tile +: 8];
+      return row;
+    endfunction
+
+    function void virus_row_check(int tile, row_t row);
+      bit full;
+      full = row.coverage == '1 && row.end_mark && !row.config_row;
+      if (stream[tile] == STREAM_VIRUS) begin
+        if (!full)
+          fail($sformatf("virus row of tile %0d is not a fully covered end row", tile));
+        if (model.tiles[tile].core_of(row.tag) != stream_core[tile])
+          fail($sformatf("virus row of tile %0d: tag %02h leaves core %0d", tile, row.tag, stream_core[tile]));
+        if (virus_last_full[tile] && (row.primitive_id != ~virus_last[tile].primitive_id ||
+                                      row.position != ~virus_last[tile].position))
+          fail($sformatf("virus row of tile %0d is not the complement of the row before", tile));
+      end
+      virus_last[tile] = row;
+      virus_last_full[tile] = full;
+    endfunction
+
+    task virus_cycles(int count);
+      repeat (count) begin
+        step();
+        for (int tile = 0; tile < TILES; tile++)
+          if (accepted[tile] && live)
+            virus_row_check(tile, row_next[tile]);
+      end
+    endtask
+
     task run_virus();
       int received;
+      int waiting[TILES];
       start_run(8);
+
+      // masks of even weight keep a tag and its complement on one core
+      write_config(NODE_ALL, REG_HASH_MASK0, 32'hFF);
+      write_config(NODE_ALL, REG_HASH_MASK1, 32'h3C);
+      write_config(NODE_ALL, REG_HASH_MASK2, 32'h66);
+
       // a half-full row per tile, so that every later row spans two warps
       for (int tile = 0; tile < TILES; tile++) begin
         stream_core[tile] = tile;
-        push_row(tile, make_row({5'h0A, 3'(tile)}, 1, 8'h0F), 0);
+        virus_tag[tile] = tag_for(tile, tile);
+        virus_last_full[tile] = 0;
+        push_row(tile, make_row(virus_tag[tile], 1, 8'h0F), 0);
       end
-      cycles(4);
+      for (int tile = 0; tile < TILES; tile++)
+        wait_stim(tile, 100);
       for (int tile = 0; tile < TILES; tile++)
         stream[tile] = STREAM_VIRUS;
-      cycles(60);
+      virus_cycles(60);
+
       window_start = edge_count;
       window_end = edge_count + 1000;
       received = 0;
       for (int core = 0; core < CORES; core++)
         received -= warps_received[core];
+      for (int tile = 0; tile < TILES; tile++)
+        waiting[tile] = -virus_waiting[tile];
       $display("FIGURE virus_start_ns %0.3f", $realtime);
-      while (edge_count < window_end)
-        step();
+      virus_cycles(window_end - edge_count);
       $display("FIGURE virus_end_ns %0.3f", $realtime);
       for (int core = 0; core < CORES; core++)
         received += warps_received[core];
-      $display("virus: %0d warps in %0d edges", received, window_end - window_start);
+      for (int tile = 0; tile < TILES; tile++)
+        waiting[tile] += virus_waiting[tile];
+      $display("virus: %0d warps in %0d edges, %0d rows offered while tile 0 was not ready", received,
+               window_end - window_start, waiting[0]);
       if (received < 8 * 450)
         fail("virus run fell below one warp every two cycles per tile");
+      for (int tile = 0; tile < TILES; tile++)
+        if (waiting[tile] < 450)
+          fail($sformatf("virus run offered tile %0d only %0d rows while it was not ready", tile, waiting[tile]));
       stop_streams();
       finish_run(400);
     endtask
