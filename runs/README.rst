@@ -125,3 +125,57 @@ Overflow and DRC counts come from routing and are blank before it.
      - 0
      - 0
      - 3,066
+   * - ``tile_record``
+     - tile
+     - whole sign-off with ``--record``, open on mutants
+     - +12.4
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 2,369
+   * - ``tile_instance_ir``
+     - tile
+     - power and IR of each of the eight instances, passed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``top_final``
+     - top
+     - rebuilt on the tile's final views, routed, GDS
+     - -5.2
+     - -30.9
+     - +11.1
+     - 0
+     - 0
+     - 3,110
+   * - ``top_signoff``
+     - top
+     - whole sign-off before the ECO, failed
+     - -5.2
+     - -30.9
+     - met
+     - 0
+     - see record
+     - 3,110
+   * - ``top_flat_timing``
+     - both
+     - flat timing before the ECO, failed at SS
+     - -189.3
+     - -776.3
+     - +8.0
+     -
+     -
+     -
+   * - ``top_scan_shift``
+     - both
+     - scan shift through 36 chains, passed
+     -
+     -
+     -
+     -
+     -
+     -

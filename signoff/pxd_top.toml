@@ -1,14 +1,15 @@
 include = "signoff/pxd_top.limits.toml"
 design = "designs/pxd_top.json"
+patience = 4
 
 [vars]
 power_run = "virus"
-patience = 4
+top_results = "build/pxd_top/results"
 
 [files]
-synth = "build/pxd_top/results/1_2_yosys.v"
-odb = "build/pxd_top/results/6_final.odb"
-gds = "build/pxd_top/results/6_final.gds"
+synth = "$top_results/1_2_yosys.v"
+odb = "$top_results/6_final.odb"
+gds = "$top_results/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -35,12 +36,6 @@ scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous and enters the two-stage reset synchronizer u_reset_sync"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer stages are scan cells that take their scan inputs, so rst_n is not sampled"
 
 # port budgets beyond the locked func ones, derived in doc/constraints.rst
 [[timing.port]]
