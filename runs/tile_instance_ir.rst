@@ -11,11 +11,13 @@ The other seven tiles see their own row streams under the virus, so their power 
        -D tile_design=build/instance_ir/pxd_tile.u_tile_K.json --out build/instance_ir/u_tile_K
 
 With no ``-D`` the configuration still reads ``designs/pxd_tile.json``.
-Every run used the same routed tile (``build/pxd_tile/results/asap7/pxd_tile/base/6_final.odb``), the virus window from 78 to 1,078 ns, the typical corner, and the 66 feed points per rail where the top's M7 straps land on the tile's M6 pins.
+Every run used the same routed tile (``build/pxd_tile/results/asap7/pxd_tile/base/6_final.odb``), the virus window (78 to 1,078 ns in the first run, 141 to 1,141 ns in the second), the typical corner, and the 66 feed points per rail where the top's M7 straps land on the tile's M6 pins.
 Two runs went at a time with 3 cores each, and the eight took 14 minutes.
 
 Results
 -------
+
+The table is from the second run of the script, after the virus was changed to draw at least the workload's power (runs/virus_power.rst); the first run, on the earlier virus, gave 7.270 to 7.292 mW and 0.429% VDD at worst.
 
 .. list-table::
    :header-rows: 1
@@ -26,50 +28,49 @@ Results
      - VSS drop (%)
      - Status
    * - ``u_tile_0``
-     - 7.270
-     - 0.427
-     - 0.364
+     - 7.348
+     - 0.429
+     - 0.373
      - pass
    * - ``u_tile_1``
-     - 7.285
+     - 7.353
      - 0.429
-     - 0.364
+     - 0.373
      - pass
    * - ``u_tile_2``
-     - 7.284
+     - 7.351
      - 0.429
-     - 0.364
+     - 0.373
      - pass
    * - ``u_tile_3``
-     - 7.285
-     - 0.429
-     - 0.364
+     - 7.353
+     - 0.428
+     - 0.373
      - pass
    * - ``u_tile_4``
-     - 7.280
-     - 0.428
-     - 0.364
+     - 7.351
+     - 0.429
+     - 0.373
      - pass
    * - ``u_tile_5``
-     - 7.292
+     - 7.358
      - 0.429
-     - 0.364
+     - 0.373
      - pass
    * - ``u_tile_6``
-     - 7.280
-     - 0.428
-     - 0.364
+     - 7.352
+     - 0.429
+     - 0.373
      - pass
    * - ``u_tile_7``
-     - 7.285
-     - 0.428
-     - 0.364
+     - 7.358
+     - 0.429
+     - 0.373
      - pass
 
-The eight tiles draw 58.26 mW together under the virus.
-The instances differ by 0.3% in power, and ``u_tile_0`` draws least.
+The eight tiles draw 58.82 mW together under the virus, and the instances differ by 0.2% in power.
 Every instance stays within the tile's 0.5% share of the IR budget, with 0.07% left on VDD.
-The worst instance is ``u_tile_5``, and signoff reports it as follows:
+The lines below, for ``u_tile_5``, are from the first run:
 
 .. code-block:: text
 

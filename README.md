@@ -26,7 +26,7 @@ The picture is made by scripts/layout_picture.tcl from the routed top of run `to
 | Tile outline | portrait near 1:1.6 | core 51.678 x 82.62 um, 1.599 | `tile_place_2` |
 | Channels between tiles | at most 12 um | 7.986 um | `top_place_tile_views` |
 | Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile 0 shapes above M6 (scripts/check_floorplan.tcl on the final tile); top's `routing` check passes | `tile_route`, `top_signoff` |
-| Static IR at the virus current | 2.4% per rail (0.5% tile, 1.9% top) | tile instances 0.427% to 0.429% VDD, 0.364% VSS at the M7 landing points; top 2.353% VDD and 2.159% VSS in the spine (a miss) | `tile_instance_ir`, `top_signoff` |
+| Static IR at the virus current | 2.4% per rail (0.5% tile, 1.9% top) | tile instances 0.428% to 0.429% VDD, 0.373% VSS at the M7 landing points, 7.348 to 7.358 mW each; top 2.353% VDD and 2.159% VSS in the spine (a miss) | `tile_instance_ir`, `top_signoff` |
 | Virus power against the workload | at least equal | tile 7.348 against 7.337 mW (1.002); top not yet compared | runs/virus_power.rst |
 | Latency without contention | at most 10 cycles | 9 (7 for an isolated warp) | bench `test=latency`, top `goals` |
 | Throughput | 32 quads a cycle | 32.0000 | bench `test=workload`, top `goals` |
