@@ -53,35 +53,33 @@ def read_ports(netlist, top):
     return ports
 
 
-def scan_flops(netlist, top):
-    flops = set()
+def module_lines(netlist, top):
     inside = False
     with open(netlist) as file:
         for line in file:
             if line.startswith(f"module {top} ") or line.startswith(f"module {top}("):
                 inside = True
             elif inside and line.startswith("endmodule"):
-                break
+                return
             elif inside:
-                match = re.match(r"\s*SDFH\w+\s+(\S+)", line)
-                if match:
-                    flops.add(match.group(1).lstrip("\\"))
+                yield line
+
+
+def scan_flops(netlist, top):
+    flops = set()
+    for line in module_lines(netlist, top):
+        match = re.match(r"\s*SDFH\w+\s+(\S+)", line)
+        if match:
+            flops.add(match.group(1).lstrip("\\"))
     return flops
 
 
 def macro_instances(netlist, top, module):
     names = []
-    inside = False
-    with open(netlist) as file:
-        for line in file:
-            if line.startswith(f"module {top} ") or line.startswith(f"module {top}("):
-                inside = True
-            elif inside and line.startswith("endmodule"):
-                break
-            elif inside:
-                match = re.match(rf"\s*{module}\s+(\S+)\s*\(", line)
-                if match:
-                    names.append(match.group(1).lstrip("\\"))
+    for line in module_lines(netlist, top):
+        match = re.match(rf"\s*{module}\s+(\S+)\s*\(", line)
+        if match:
+            names.append(match.group(1).lstrip("\\"))
     return names
 
 
