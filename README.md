@@ -5,7 +5,7 @@ Eight identical tiles each take one depth unit's visible-pixel stream, a row of 
 A spine along the north edge sends each warp, as two 140-bit beats, to the core that owns its screen tile, against per-core credits.
 The block is implemented in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as one hardened tile (`pxd_tile`) placed eight times and a top level (`pxd_top`).
 
-**Status: not signed off. RTL frozen** at commit 949be41 (doc/plan.rst, RTL freeze). The tile's whole sign-off run is open only on mutants (23 of 30 against 26, explained below). The top is routed on the tile's final views and has had one whole sign-off run before its ECO, which failed on setup by 5.2 ps, on the slew of the unbuffered `scan_enable` net and on static IR in the spine (see Open items). Its ECO (`make top-eco`) buffers `scan_enable` and repairs setup.
+**Status: not signed off. RTL frozen** at commit 949be41 (doc/plan.rst, RTL freeze). The tile's whole sign-off run is open only on mutants (23 of 30 against 26, explained below). The top is routed on the tile's final views and has had one whole sign-off run before its ECO, which failed on setup by 5.2 ps, on the slew of the unbuffered `scan_enable` net and on static IR in the spine (see Open items). Its ECO (`make top-eco`), which buffers `scan_enable` and repairs setup, was still in detailed routing when this state was recorded, so its result is not measured.
 
 ![Top level after routing on the tile's final views: eight tiles along the south edge, the beat buses on M4 in the spine and on the tiles' M6 bands, egress regions along the north edge and the arbitration region in the middle](runs/layout_top_final.png)
 
@@ -69,7 +69,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 Every check that does not pass yet stands in `signoff/pending` with its figure.
 The tile's mutants reach 23 of 30 against a bar of 26: the survivors sit in tag-buffer bookkeeping that no port can show, because at most 14 of its 16 entries are ever live (review finding T1, runs/mutants.rst).
-The top's first whole sign-off run (runs/top_signoff.rst) failed on setup (-5.2 ps), on the slew of `scan_enable` (the flow reads the functional SDC, whose case analysis kept every stage from buffering it), and on static IR in the spine (2.35% VDD against the top's 1.9%). The ECO stage buffers `scan_enable` and repairs setup; the spine's grid needs more straps or feed points, which means a new floorplan of the top.
+The top's first whole sign-off run (runs/top_signoff.rst) failed on setup (-5.2 ps), on the slew of `scan_enable` (the flow reads the functional SDC, whose case analysis kept every stage from buffering it), and on static IR in the spine (2.35% VDD against the top's 1.9%). The ECO stage buffers `scan_enable` and repairs setup (before routing it read +9.0 ps setup and 70 slew violations left of 2,031), but its routed result, the top's whole run after it and `make signoff` end to end were not run; the spine's grid needs more straps or feed points, which means a new floorplan of the top.
 Flat timing finds a -189.3 ps path from the spine's west ring stage into tile 0 that sign-off on the tile's views does not show; its cause is not yet found.
 The virus's clock and scatter power stay below the workload's (0.912 and 0.716) although its total is higher.
 
