@@ -196,47 +196,7 @@ foreach bterm [$block getBTerms] {
 result routing_layers [expr {$settings eq $routing_layers && $above == 0}] "settings [join $settings -], $above shapes above [lindex $routing_layers 1]"
 
 # scan
-proc is_scan_flop {inst} {
-  return [regexp {^SDFH} [[$inst getMaster] getName]]
-}
-
-# 0 for a buffer, 1 for an inverter, -1 for any other cell
-proc inversion {inst} {
-  set cell [[$inst getMaster] getName]
-  if {[regexp {^(BUF|HB)} $cell]} {
-    return 0
-  }
-  if {[regexp {^(INV|CKINV)} $cell]} {
-    return 1
-  }
-  return -1
-}
-
-# Scan flops whose pin named pin, and scan outputs, are reached from a net
-# through buffers and inverters, each as {flop|port object inversions}.
-proc scan_loads {net pin inversions} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq $pin} {
-      lappend found [list flop $inst $inversions]
-    } elseif {[inversion $inst] >= 0} {
-      set next [[$inst getFirstOutput] getNet]
-      if {$next ne "NULL"} {
-        lappend found {*}[scan_loads $next $pin [expr {$inversions + [inversion $inst]}]]
-      }
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      lappend found [list port $bterm $inversions]
-    }
-  }
-  return $found
-}
+source [file join [file dirname [info script]] scan_trace.tcl]
 
 set flops {}
 set plain {}

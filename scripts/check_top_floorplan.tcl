@@ -138,13 +138,20 @@ check {[$block getMaxRoutingLayer] <= 7} "signal routing up to M7 (layer [$block
 if {[info exists ::env(MAX_ROUTING_LAYER)]} {
   check {$::env(MAX_ROUTING_LAYER) eq "M7"} "flow routes signals up to M7 ($::env(MAX_ROUTING_LAYER))"
 }
+
+# Routed wires are read through the decoder, because dbWire has no shape
+# list in Tcl. A via counts on the layer that it lands on.
 set high_wires 0
+set decoder [odb::dbWireDecoder]
+set layer_steps [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+  $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} {
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in $layer_steps && [[$decoder getLayer] getRoutingLevel] > 7} {
       incr high_wires
     }
   }
@@ -202,6 +209,128 @@ foreach net [$block getNets] {
   }
 }
 check {$stray == 0} "M8 and M9 carry supply only ($stray other shapes)"
+
+# scan
+source [file join [file dirname [info script]] scan_trace.tcl]
+
+set spine_flops {}
+set gates {}
+foreach inst [$block getInsts] {
+  if {[is_scan_flop $inst]} {
+    lappend spine_flops $inst
+  } elseif {[regexp {^ICG} [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+
+set enabled [dict create flop 0 gate 0 tile 0]
+set reached [dict create]
+foreach entry [scan_loads [[$block findBTerm scan_enable] getNet] SE 0] {
+  lassign $entry kind target inversions
+  if {$kind eq "tile"} {
+    set target [$target getInst]
+  }
+  if {$inversions == 0 && ![dict exists $reached $target]} {
+    dict set reached $target 1
+    dict incr enabled $kind
+  }
+}
+set unreached {}
+foreach inst [concat $spine_flops $gates [lmap tile $tiles {lindex $tile 2}]] {
+  if {![dict exists $reached $inst]} {
+    lappend unreached [$inst getName]
+  }
+}
+check {[llength $unreached] == 0 && [llength $spine_flops] > 0} [format \
+  "scan_enable reaches %d of %d scan flop SE pins, %d of %d clock gate SE pins and %d of %d tiles through buffers only%s" \
+  [dict get $enabled flop] [llength $spine_flops] [dict get $enabled gate] [llength $gates] \
+  [dict get $enabled tile] [llength $tiles] [expr {[llength $unreached] ? " (missing [join [lrange $unreached 0 4] {, }])" : ""}]]
+
+# Follows a chain from its scan input to the scan output that it reaches and
+# returns {end flops crossed inversions}, where end is empty when the chain
+# splits or stops before a scan output.
+proc follow_chain {scan_in} {
+  set flops {}
+  set crossed {}
+  set inversions 0
+  set loads [scan_loads [$scan_in getNet] SI 0]
+  while {[llength $loads] == 1} {
+    lassign [lindex $loads 0] kind target inversions through
+    lappend crossed {*}$through
+    if {$kind eq "port"} {
+      return [list [$target getName] $flops $crossed $inversions]
+    }
+    if {$kind ne "flop" || $target in $flops} {
+      break
+    }
+    lappend flops $target
+    incr inversions
+    set output [[$target findITerm QN] getNet]
+    if {$output eq "NULL"} {
+      break
+    }
+    set loads [scan_loads $output SI $inversions]
+  }
+  return [list "" $flops $crossed $inversions]
+}
+
+# spine chains
+set tile_pins [lmap mterm [[[lindex $tiles 0 2] getMaster] getMTerms] {$mterm getName}]
+set tile_chains [llength [lsearch -all -glob $tile_pins {scan_in\[*}]]
+set ports [lmap bterm [$block getBTerms] {$bterm getName}]
+set inputs [llength [lsearch -all -regexp $ports {^scan_in\[\d+\]$}]]
+set outputs [llength [lsearch -all -regexp $ports {^scan_out\[\d+\]$}]]
+check {$tile_chains == 4 && $inputs == 36 && $outputs == 36} "36 chains, 4 in each tile and 4 in the spine ($inputs scan inputs, $outputs scan outputs, $tile_chains a tile)"
+set spine_first [expr {[llength $tiles] * $tile_chains}]
+
+set first_stage [lsearch -inline -glob [lmap inst $spine_flops {$inst getName}] u_reset_sync/first_stage*]
+set chain_of [dict create]
+set chain_ends {}
+for {set chain $spine_first} {$chain < $spine_first + 4} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  lassign [follow_chain $scan_in] end flops crossed inversions
+  set repeated 0
+  foreach flop $flops {
+    if {[dict exists $chain_of $flop]} {
+      incr repeated
+    }
+    dict set chain_of $flop $chain
+  }
+  set last [expr {[llength $flops] ? [[lindex $flops end] getName] : "none"}]
+  lappend chain_ends $last
+  set wrong {}
+  if {$end ne "scan_out\[$chain\]"} {
+    lappend wrong "reaches [expr {$end eq "" ? "no scan output" : $end}]"
+  }
+  if {[llength $crossed]} {
+    lappend wrong "passes [join $crossed {, }]"
+  }
+  if {$repeated} {
+    lappend wrong "$repeated flops already on a chain"
+  }
+  check {[llength $wrong] == 0 && [llength $flops] > 0} \
+    "spine chain from scan_in\[$chain\] to scan_out\[$chain\] ([llength $flops] flops, $inversions inversions, last $last[expr {[llength $wrong] ? ", [join $wrong {, }]" : ""}])"
+}
+check {[dict size $chain_of] == [llength $spine_flops]} "every spine scan flop on exactly one chain ([dict size $chain_of] of [llength $spine_flops])"
+set ending [lsearch -exact $chain_ends $first_stage]
+check {$first_stage ne "" && $ending < 0} "no spine chain ends on the synchronizer's first stage ([expr {$first_stage eq "" ? "u_reset_sync/first_stage not found" : $first_stage}][expr {$ending < 0 ? "" : " ends chain [expr {$spine_first + $ending}]"}])"
+
+# tile chains
+foreach tile $tiles {
+  lassign $tile name x inst
+  set index [string range $name [string length u_tile_] end]
+  set wrong {}
+  for {set bit 0} {$bit < $tile_chains} {incr bit} {
+    set chain [expr {$index * $tile_chains + $bit}]
+    lassign [follow_chain [$block findBTerm "scan_in\[$chain\]"]] end flops crossed inversions
+    if {$end ne "scan_out\[$chain\]" || [llength $flops] || $crossed ne [list "$name/scan_in\[$bit\]"] || $inversions} {
+      lappend wrong "scan_in\[$chain\] reaches [expr {$end eq "" ? "no scan output" : $end}] through [expr {[llength $crossed] ? [join $crossed {, }] : "no tile"}], [llength $flops] flops, $inversions inversions"
+    }
+  }
+  set first [expr {$index * $tile_chains}]
+  set last [expr {$first + $tile_chains - 1}]
+  check {[llength $wrong] == 0} "$name chains from scan_in\[$first:$last\] to scan_out\[$first:$last\] through buffers only[expr {[llength $wrong] ? " ([join $wrong {; }])" : ""}]"
+}
 
 if {$failures} {
   puts "check_top_floorplan: $failures failed"
