@@ -288,9 +288,11 @@ Unconstrained endpoints are therefore judged with the flow SDC, which leaves ``s
 Top
 ---
 
-The top is constrained by constraints/pxd_top.func.sdc and constraints/pxd_top.shift.sdc.
-Each file stands alone, because the flow copies the SDC into its results before reading it.
-The flow times the top with the ``func`` file, in which the scan shift paths are timed as well (a scan input is checked whatever ``scan_enable`` holds), so hold repair covers both modes.
+The top is constrained as the tile is.
+``constraints/pxd_top.func.sdc`` and ``constraints/pxd_top.shift.sdc`` set the period and the value of ``scan_enable`` and source ``constraints/pxd_top.sdc``, which holds everything else.
+The flow reads ``constraints/pxd_top.sdc`` alone, with ``scan_enable`` free, so that its tree to the eight tiles and about 2,000 scan flops is built and buffered, and hold repair covers the shift paths.
+Port budgets are written as fractions of the period, so each stands at ten times its functional value in ``shift``.
+``scan_enable`` is static in both modes and gets an input budget of 150 ps only for the flow, because the tiles were built to take it 400 ps after the edge and the top's tree to them needs about 250 ps.
 
 Clock
 ~~~~~
@@ -452,7 +454,9 @@ The spine's depth is set by the beat buses rather than by its cells, which fill 
 At every point along the row the eight buses carry 8 x 142 wires east and west, on M4 and M6 in the spine and on the tiles' M6 bands.
 Each egress is kept in a region above its core's tile, 16 um deep along the north edge, next to its link pins.
 The request mirrors, core arbiters, spine ring node and reset synchronizer are kept in a region in the middle of the spine, 14 um deep along its south side, whose width is set so that its cells fill 35% of it.
-The band between the regions is left to the repeaters, which join no region.
+The two ring stages get regions of the same fill, 5.4 um deep on the spine's south side, each halfway between the spine node and the ring pins of the tile at its end of the row (tile 0's west edge, tile 7's east edge), so that no ring wire runs much over 170 um.
+The regions steer global placement only and are removed after it.
+Detailed placement keeps every other cell out of a region, so with the regions kept the beat-bus repeaters that repair adds were packed at about 90% against the egresses' south edge, where they made the spine's IR hot spot.
 
 .. list-table::
    :header-rows: 1
@@ -487,12 +491,14 @@ Signals are routed on M2 to M7, and M8 and M9 carry only the supply.
 Power grid
 ~~~~~~~~~~
 
-The spine and the strips have M1 and M2 rails, M5 and M6 straps every 5.4 um and M7 straps every 9.6 um.
+The spine and the strips have M1 and M2 rails, M5 straps every 2.7 um, M6 straps every 5.4 um and M7 straps every 9.6 um.
+The M5 straps are twice as dense as the tile's because the spine's repeater rows are denser and busier than a tile's rows, and at the first build each M2 to M5 via stack under them carried about 150 uA.
 The tiles' grid ends with M6 supply pins between the bands.
 Over each tile the top lays six pairs of M7 straps (0.544 um) across the pins' length, one net 9.088 um from the next of the same net, at the same offsets from every tile's origin, so that each instance is fed at the same points.
-M8 runs east to west and M9 north to south, each as 1.6 um straps with each net every 10 um.
+M8 runs east to west and M9 north to south, each as 1.5 um straps with 1 um gaps, so each net repeats every 5 um.
+They carry no signals, and 1.5 um is the widest strap that fits the 1 um spacing that the rules ask between wide wires on that pitch.
 The bumps form a 50 um array centred on the die (10 x 3), with VDD and VSS alternating along both rows and columns.
-Each bump column has a VDD strap 2.5 um west of its centre and a VSS strap 2.5 um east of it, so that every bump, of either net, has a strap of its own net under its 16 um pad.
+Each bump column has a VDD strap 1.25 um west of its centre and a VSS strap 1.25 um east of it, so that every bump, of either net, has three straps of its own net under its 16 um pad.
 Vias from M6 to M7 are drawn at a cut pitch of 0.078 um and from M8 to M9 at 0.114 um, to meet the cut spacing rules.
 
 Checks

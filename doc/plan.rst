@@ -133,6 +133,7 @@ The ring enters on the west edge and leaves on the east (M4).
 The top's die is 501.12 x 129.87 um, set by the tile.
 The eight tiles stand in one row along the south edge on a pitch of 61.824 um, so the channels are 7.986 um wide, above a strip of 15 rows (4.05 um) for the depth-link port buffers.
 The spine is 38.09 um deep along the north edge, with an egress region above each tile and the arbitration region, which holds the request mirrors, the core arbiters and the reset synchronizer, in the middle.
+The ring stages stand halfway between the spine node and the tiles at the ends of the row.
 The beat buses (8 x 142 wires) run along the row on M4 and M6 in the spine and on M6 over the tiles, in horizontal bands that hold a third of the tile's M6 tracks (440 of 1,320).
 The derivations of the outline, the pins, the bands and the port budgets are in doc/constraints.rst.
 

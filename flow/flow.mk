@@ -14,16 +14,18 @@ TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TILE_CO
 
 # Each stage restarts when the content of its inputs changes. A stage's
 # digest file is rewritten only when the digest differs, so its date moves
-# only then.
-TILE_STAMPS = $(TILE_WORK)/stamps
-define tile_digest
-$(TILE_STAMPS)/$(1).md5: FORCE
+# only then. The top's stages use the same rule.
+define digest
+$(1): FORCE
 	@mkdir -p $$(@D)
 	@md5sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 .PHONY: FORCE
 FORCE:
+
+TILE_STAMPS = $(TILE_WORK)/stamps
+tile_digest = $(call digest,$(TILE_STAMPS)/$(1).md5,$(2))
 
 TILE_SETTINGS = $(TILE_CONFIG) constraints/pxd_tile.sdc
 $(eval $(call tile_digest,synth,$(TILE_SETTINGS) $(TILE_RTL)))

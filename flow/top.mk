@@ -38,18 +38,13 @@ $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_GDS):
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-timing top-flat-timing top-report top-check top-power-sources top-clean
 
 # Each stage restarts when the content of its inputs changes, the tile's
-# views included, as in the tile's flow.
+# views included, by the digest rule in flow/flow.mk.
 TOP_STAMPS = $(TOP_BUILD)/stamps
-define top_digest
-$(TOP_STAMPS)/$(1).md5: FORCE
-	@mkdir -p $$(@D)
-	@md5sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
-endef
+top_digest = $(call digest,$(TOP_STAMPS)/$(1).md5,$(2))
 
 TOP_RTL = $(foreach module,pxd_pkg pxd_clock_gate pxd_ring_node pxd_reset_sync pxd_ring_stage pxd_request_mirror pxd_core_arbiter pxd_egress pxd_top,$(TOP_ROOT)/rtl/$(module).sv)
 TOP_HOOKS = $(TOP_ROOT)/flow/pxd_top
-TOP_SETTINGS = $(TOP_HOOKS)/config.mk $(TOP_ROOT)/constraints/pxd_top.func.sdc
+TOP_SETTINGS = $(TOP_HOOKS)/config.mk $(TOP_ROOT)/constraints/pxd_top.sdc
 $(eval $(call top_digest,synth,$(TOP_SETTINGS) $(TOP_RTL) $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)))
 $(eval $(call top_digest,floorplan,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,post_floorplan.tcl floorplan.tcl pdn.tcl bumps.tcl) $(TOP_ROOT)/flow/common/scan_swap.tcl))
 $(eval $(call top_digest,place,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,pins.tcl global_place.tcl) $(TOP_ROOT)/flow/common/scan_stitch.tcl))

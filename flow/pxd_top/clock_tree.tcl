@@ -52,10 +52,9 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # The trunk runs in the repeater band between the arbitration block and the
-# egresses.
-set arbitration_box [lindex [[$block findRegion arbitration] getBoundaries] 0]
-set egress_box [lindex [[$block findRegion egress_0] getBoundaries] 0]
-set trunk_y [expr {([$arbitration_box yMax] + [$egress_box yMin]) / 2.0 / $dbu}]
+# egresses. Their regions are gone after global placement, so the floorplan
+# records the band's centre on the block.
+set trunk_y [[odb::dbDoubleProperty_find $block trunk_y] getValue]
 
 # trunk
 # Each level halves the row of tile columns, so every column node is reached

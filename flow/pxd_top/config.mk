@@ -12,7 +12,9 @@ export VERILOG_FILES = $(addprefix $(PXD_ROOT)/rtl/, \
   pxd_core_arbiter.sv \
   pxd_egress.sv \
   pxd_top.sv)
-export SDC_FILE = $(PXD_ROOT)/constraints/pxd_top.func.sdc
+# The flow reads the mode-free SDC, with scan_enable left free, so that its
+# tree is built and the shift paths get hold repair.
+export SDC_FILE = $(PXD_ROOT)/constraints/pxd_top.sdc
 
 # tile abstract
 export ADDITIONAL_LEFS = $(TILE_LEF)
@@ -48,6 +50,7 @@ export PORT_STRIP_ROWS = 15
 export EGRESS_DEPTH = 16
 export ARBITER_UTILIZATION = 0.35
 export ARBITER_DEPTH = 14
+export RING_STAGE_DEPTH = 5.4
 export PDN_TCL = $(PXD_ROOT)/flow/pxd_top/pdn.tcl
 
 # placement
@@ -69,7 +72,7 @@ export HOLD_SLACK_MARGIN = 20
 export PRE_CTS_TCL = $(PXD_ROOT)/flow/pxd_top/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PXD_ROOT)/flow/pxd_top/post_cts.tcl
-export TOP_SDC = $(PXD_ROOT)/constraints/pxd_top.func.sdc
+export TOP_SDC = $(PXD_ROOT)/constraints/pxd_top.sdc
 
 # routing
 # Signals route on M2 to M7, over the tiles on the M6 bands that their

@@ -16,17 +16,12 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 read_parasitics $spef
 
-# The flow reads the functional SDC, whose case analysis makes scan_enable a
-# constant, so no stage buffered it, and its 2,000 scan flop loads break the
-# slew limit. Its slew is counted here with the case analysis lifted.
 proc timing_open {label} {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
   set failing [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
-  unset_case_analysis [get_ports scan_enable]
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
-  set_case_analysis 0 [get_ports scan_enable]
   utl::info FLW 431 [format "%s: setup %.1f ps, hold %.1f ps, %d hold endpoints below zero, %d slew and %d capacitance violations" \
     $label $setup $hold $failing $slew $capacitance]
   expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0}
@@ -64,9 +59,7 @@ remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*]
-unset_case_analysis [get_ports scan_enable]
 repair_design -verbose
-set_case_analysis 0 [get_ports scan_enable]
 repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Cells that the repair left alone are locked while the new and resized ones

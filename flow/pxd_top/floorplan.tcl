@@ -122,3 +122,22 @@ set half_width [expr {[cell_area $arbitration] / ($::env(ARBITER_UTILIZATION) * 
 set middle [expr {$die_width / 2}]
 fence arbitration [expr {$middle - $half_width}] $spine_ylo [expr {$middle + $half_width}] \
   [expr {$spine_ylo + $::env(ARBITER_DEPTH)}] $arbitration
+
+# centre of the repeater band, where the clock trunk will run
+odb::dbDoubleProperty_create $block trunk_y [expr {($spine_ylo + $::env(ARBITER_DEPTH) + $egress_ylo) / 2}]
+
+# ring stages
+# The spine node sits in the arbitration block, and each ring stage halves
+# the run between it and the ring pins of the tile at its end of the row, on
+# the west edge of tile 0 and the east edge of tile 7. Left to the placer,
+# both stages sat beside the node, and tile 0's ring inputs were driven over
+# about 240 um.
+foreach {stage index} {u_ring_west 0 u_ring_east 7} {
+  set box [[lindex $tiles $index] getBBox]
+  set edge [expr {($index == 0 ? [$box xMin] : [$box xMax]) / double($dbu)}]
+  set centre [expr {($edge + $middle) / 2}]
+  set cells [matching [list $stage/*]]
+  set half_width [expr {[cell_area $cells] / ($::env(ARBITER_UTILIZATION) * $::env(RING_STAGE_DEPTH)) / 2}]
+  fence $stage [expr {$centre - $half_width}] $spine_ylo [expr {$centre + $half_width}] \
+    [expr {$spine_ylo + $::env(RING_STAGE_DEPTH)}] $cells
+}

@@ -10,19 +10,25 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# The spine's rows run denser and busier than a tile's, and at the first
+# build each M2 to M5 via stack under its repeater band carried 150 uA, so
+# M5 has twice the tile's density of straps.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.256 -pitch 9.6 -offset 2.0 -starts_with POWER
 
 # M8 and M9 mesh under the bumps
-# Every bump column has a VDD strap 2.5 um west of the bump centre and a VSS
-# strap 2.5 um east of it, because the bumps alternate in both directions.
+# M8 and M9 carry no signals, so their straps are as wide as the spacing rule
+# for wide metal allows, 1.5 um with 1 um gaps. Every bump column has a VDD
+# strap 1.25 um west of the bump centre and a VSS strap 1.25 um east of it,
+# because the bumps alternate in both directions, and a pad covers three
+# straps of its own net.
 set core [[ord::get_db_block] getCoreArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set core_xlo [expr {[$core xMin] / double($dbu)}]
-set mesh_offset_x [expr {fmod([lindex $bump_x 0] - 2.5 - $core_xlo, 10.0)}]
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10 -offset 2.0 -starts_with POWER
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10 -offset $mesh_offset_x -starts_with POWER
+set mesh_offset_x [expr {fmod([lindex $bump_x 0] - 1.25 - $core_xlo, 5.0)}]
+add_pdn_stripe -grid top -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 1.0 -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width 1.5 -spacing 1.0 -pitch 5.0 -offset $mesh_offset_x -starts_with POWER
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
