@@ -83,5 +83,22 @@ if {$stage >= 6 && [file exists $spef]} {
   estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name pxd_tile_$view -cell_name pxd_tile $out/pxd_tile_$view.lib
+write_timing_model -library_name pxd_tile_$view -cell_name pxd_tile $out/model.lib
+
+# input slew limit
+# write_timing_model gives the input pins no max_transition, and its setup
+# arcs are constants taken with an ideal edge. Without a limit the top left
+# a 358 um ring wire unbuffered, whose 1.6 ns edge slowed the tile's input
+# hold buffer by 330 ps. Every input pin gets the standard cells' own 320 ps.
+set model [open $out/model.lib]
+set view_file [open $out/pxd_tile_$view.lib w]
+foreach line [split [string trimright [read $model] "\n"] "\n"] {
+  puts $view_file $line
+  if {[regexp {^(\s*)direction : input;} $line -> indent]} {
+    puts $view_file "${indent}max_transition : 320;"
+  }
+}
+close $model
+close $view_file
+file delete $out/model.lib
 utl::info FLW 942 "wrote $out/pxd_tile_$view.lib from [file tail $::env(ABSTRACT_DB)]"
