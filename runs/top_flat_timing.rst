@@ -37,8 +37,77 @@ The worst path launches at the spine's west ring stage 80 ps after tile 0's capt
    460.4 1460.4   clock network delay (propagated)
   -189.3          slack (VIOLATED)
 
-Sign-off of the same database, which times the tile through its Liberty view, does not list this path among its misses, so the two analyses disagree by about 190 ps on it.
-The cause was not found in this pass.
-Candidates are the join of the top's and the tile's parasitics at the tile pin, and the tile view's setup arc for an input slew of 124 ps, well above the slews at which the tile was closed.
-The ``shift`` sessions had not finished when this record was written.
-Flat timing stands as a listed miss (``flat_timing`` in signoff/pending).
+Sign-off of the same database, which times the tile through its Liberty view, does not list this path among its misses.
+
+Cause
+-----
+
+The path was timed again in scratch sta sessions at SS, once flat and once on the tile's view, for the same net and endpoint.
+The wire is timed alike in both, and the two parasitic files join correctly at the tile pin (76.05 fF of wire, the top's 74.62 fF plus the tile's own port net of 1.43 fF, each counted once).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Flat
+     - Tile view
+   * - load of ``u_ring_west/_78_``
+     - 76.8 fF
+     - 76.8 fF
+   * - wire delay to the tile pin
+     - 544.0 ps
+     - 543.5 ps
+   * - transition at the tile pin
+     - 1,647 ps
+     - 1,646 ps
+   * - after the pin
+     - hold buffer 405.2 ps, port buffer 41.8 ps, setup 18.5 ps
+     - one constant setup value, -90.7 ps
+   * - slack
+     - -189.3 ps
+     - +144.3 ps
+
+The wire is real. In the routed top, ``west_data[4]`` runs 72 um down the channel between tiles 3 and 4 on M3, 245 um west on M2 in the strip under the tiles, and 39 um up beside tile 0, 358 um in all (10.95 kOhm, 74.6 fF, most of it coupling to its neighbours).
+About 28 of the 49 ``west_*`` nets take that route.
+
+Two properties of the tile's view hid it.
+``write_timing_model`` writes each setup arc as a constant taken with an ideal input edge, so the view cannot show that a 1.6 ns edge slows the tile's input hold buffer.
+It also gives the input pins no ``max_transition``, so neither the top's repair nor the slew check of sign-off counted the 1.6 ns edge at the pin, five times the cells' 320 ps limit.
+With the transition at ``hold2464/A`` held at 0, 80 and 320 ps, flat timing gave +136.1, +110.7 and +64.2 ps, which accounts for the whole gap.
+The size of the miss rests on the hold buffer's delay table extrapolated to five times its last slew, but the slew fault stands either way.
+
+Fix
+---
+
+The tile's timing views now carry ``max_transition : 320`` on every input pin (flow/pxd_tile/abstract.tcl), the cells' own limit, so the top repairs such wires and sign-off checks them.
+The top's floorplan also places each ring stage halfway between the spine node and the end tile's ring pins.
+Both take effect from the next build of the top.
+
+Shift
+-----
+
+On the same netlists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Result
+     - Setup (ps)
+     - Hold (ps)
+   * - ``func`` at SS
+     - FAIL
+     - -189.3 (TNS -776.3)
+     - 28.8
+   * - ``func`` at FF
+     - PASS
+     - 73.9
+     - 8.0
+   * - ``shift`` at SS
+     - PASS
+     - 429.9
+     - 31.5
+   * - ``shift`` at FF
+     - PASS
+     - 462.9
+     - 9.6
