@@ -62,6 +62,34 @@ unset_dont_use [get_lib_cells HB*]
 repair_design -verbose
 repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
+# hold left by the repair
+# repair_timing can leave a few hold endpoints (RSZ-0064), such as the scan
+# inputs behind the spine node's link gate after global routing. Each gets a
+# delay cell of its own in front of the pin, in rounds, until none is below
+# zero. The paths are read before any cell goes in, because inserting one
+# invalidates them.
+set delay_cells 0
+for {set round 0} {$round < 4} {incr round} {
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path endpoint]
+    lappend endpoints [list $pin [get_nets -of_objects $pin]]
+  }
+  if {![llength $endpoints]} {
+    break
+  }
+  foreach entry $endpoints {
+    lassign $entry pin net
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]
+    incr delay_cells
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -net [get_full_name $net] -load_pins [list $pin] \
+      -location $location -buffer_name eco_hold_$delay_cells -net_name eco_hold_net_$delay_cells
+  }
+}
+utl::info FLW 434 "$delay_cells delay cells in front of hold endpoints that the repair left"
+
 # Cells that the repair left alone are locked while the new and resized ones
 # are legalized, so that their wiring stays.
 set locked {}
