@@ -179,3 +179,12 @@ Overflow and DRC counts come from routing and are blank before it.
      -
      -
      -
+   * - ``top_rebuild``
+     - top
+     - rebuilt with ``scan_enable`` free, new grid and tile views with input slew limits, routed
+     - -6.9
+     - -6.9
+     - +6.5
+     - 0
+     - 0
+     - 3,392

@@ -123,7 +123,35 @@ dict for {name pins} $after {
 utl::info FLW 433 "$touched nets to route again"
 global_route -end_incremental
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+# The router can stop on a pin that it finds no access point for
+# (DRT-1231), on a net next to the changed cells. The nets on that pin's cell
+# lose their wires as well, and routing starts again, at most four times.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {$attempt == 4 || ![llength $pins]} {
+    error $message
+  }
+  foreach {line name} $pins {
+    set inst [$block findInst [string range $name 0 [string last / $name]-1]]
+    if {$inst eq "NULL"} {
+      error "no instance for the pin $name"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::info FLW 435 "no access point at $name, the nets on [$inst getName] are routed again"
+  }
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect
