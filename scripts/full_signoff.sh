@@ -1,23 +1,26 @@
 #!/usr/bin/env bash
 # make signoff: both levels from RTL to GDS, the whole sign-off of each, the
-# project's own checks, and the hand-off views
+# project's own checks, and the hand-off views.
+# SIGNOFF_ARGS is passed to each whole sign-off run (--record writes its
+# figures to runs/signoff.csv). The tile's sign-off and own checks run while
+# the top is laid out (8 threads there, 6 for the tile's sign-off).
 set -u
 cd "$(dirname "$0")/.."
 log=build/full_signoff
 rm -rf "$log"
 mkdir -p "$log"
-names=""
+SIGNOFF_ARGS=${SIGNOFF_ARGS:-}
 
 step() {
     local name=$1
     shift
-    names="$names $name"
     echo "$(date -u +%H:%M) $name" >&2
     if "$@" > "$log/$name.log" 2>&1; then
         echo "pass" > "$log/$name.result"
     else
         echo "fail" > "$log/$name.result"
     fi
+    echo "$(date -u +%H:%M) $name $(cat "$log/$name.result")" >&2
 }
 
 passed() {
@@ -27,42 +30,47 @@ passed() {
 # A whole sign-off run passes this script only with SIGNOFF PASS, although
 # signoff itself exits 0 on OPEN.
 signoff_whole() {
-    local level=$1
-    signoff run "signoff/$level.toml" -j 8 --out "build/signoff/$level" || return 1
+    local level=$1 cores=$2
+    # shellcheck disable=SC2086
+    signoff run "signoff/$level.toml" -j "$cores" $SIGNOFF_ARGS --out "build/signoff/$level" || return 1
     python3 -c "import json, sys; sys.exit(json.load(open(sys.argv[1]))['verdict'] != 'PASS')" \
         "build/signoff/$level/report.json"
 }
 
-# layout
+# the tile's layout, then the top's layout beside the tile's sign-off and checks
 step tile_layout make tile-eco tile-abstract
-passed tile_layout && step top_layout make top-eco top-abstract
+if passed tile_layout; then
+    step top_layout make top-eco top-abstract &
+    top_job=$!
+    step tile_signoff signoff_whole pxd_tile 6
+    step tile_floorplan make tile-check
+    step tile_scan make tile-scan-check
+    step xcheck make xcheck
+    step tile_power python3 scripts/compare_power.py pxd_tile --cores 6
+    step tile_instance_ir make tile-instance-ir
+    wait "$top_job"
+fi
 
-# sign-off, the tile first
-step tile_signoff signoff_whole pxd_tile
-passed top_layout && step top_signoff signoff_whole pxd_top
+# the top's sign-off after the tile's, which its levels check reads
+if passed top_layout; then
+    step top_signoff signoff_whole pxd_top 8
+    step top_floorplan make top-check TOP_CHECK_DB="$PWD/build/pxd_top/results/6_final.odb"
+    step top_scan make top-scan-check
+    step vt_share make vt-check
+    step flat_timing make top-flat-timing
+    step top_power python3 scripts/compare_power.py pxd_top --cores 8
+    step handoff make handoff
+fi
 
-# own checks
-step xcheck make xcheck
-step tile_floorplan make tile-check
-passed top_layout && step top_floorplan make top-check
-step tile_scan make tile-scan-check
-passed top_layout && step top_scan make top-scan-check
-passed top_layout && step vt_share make vt-check
-passed top_layout && step flat_timing make top-flat-timing
-step tile_power python3 scripts/compare_power.py pxd_tile --cores 8
-passed top_layout && step top_power python3 scripts/compare_power.py pxd_top --cores 8
-step tile_instance_ir make tile-instance-ir
-
-# views for integration
-passed top_layout && step handoff make handoff
-
+names="tile_layout top_layout tile_signoff tile_floorplan tile_scan xcheck tile_power tile_instance_ir
+top_signoff top_floorplan top_scan vt_share flat_timing top_power handoff"
 failed=0
 for name in $names; do
-    result=$(cat "$log/$name.result")
+    result=$(cat "$log/$name.result" 2>/dev/null || echo "not run")
     echo "$result $name"
     if [ "$result" != "pass" ]; then
         failed=$((failed + 1))
-        tail -n 15 "$log/$name.log"
+        [ -f "$log/$name.log" ] && tail -n 15 "$log/$name.log"
     fi
 done
 echo "signoff: $(echo $names | wc -w) steps, $failed failed"
