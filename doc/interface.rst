@@ -228,6 +228,9 @@ An idle cycle is a cycle in which the tile's ``depth_ready`` is high and ``depth
 The count restarts at every accepted row and at every issue of a warp.
 Cycles in which the tile holds ``depth_ready`` low do not count, and neither does a configuration row.
 The partial warp enters the warp queue ``flush_idle + 1`` edges after the edge that samples the first of those idle cycles, or later if the queue is full.
+An accepted row joins the assembly register only when the queue can take the warps it completes.
+With ``flush_idle`` at 1, an idle cycle counted while such a row waits can issue the partial warp ahead of it, and the row's quads then start the next warp.
+Quad order is kept either way.
 
 The header of an issued warp names the screen tiles recorded in the assembly register when it is issued, as A and B, including one that has no quad in the warp.
 After any warp is issued, the screen tiles whose end it carries are no longer recorded.

@@ -175,6 +175,32 @@ Figures
      - ``test=tagbuffer``
      - Largest number of screen tiles of one tile whose first row was accepted and whose end mark had not yet reached its core
 
+Tile bench
+----------
+
+``tb/pxd_tile_tb.sv`` instantiates one ``pxd_tile`` as ``dut`` and plays the depth unit and the spine, so that outputs which the top's egress never reads are checked too.
+It keeps the tile's request tokens in order, grants the oldest at random legal edges, and compares each warp with the same reference model's single-tile model.
+Every output is read at every edge after reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - Rule
+   * - Beats
+     - For a grant captured at edge ``G``, beat 0 is read at edge ``G + 3`` and beat 1 at ``G + 4``, with ``xbar_last`` low and then high. ``xbar_valid`` is low at every other edge.
+   * - Request tokens
+     - In model order, with the model's core, at the exact edge where the specification fixes it (an uncontended row, an idle flush).
+   * - ``depth_ready``
+     - Low in reset, high at the first edge after ``rst_n`` is sampled high, low behind a configuration row on tile 0 until the packet returns, low with both row registers full.
+   * - Ring
+     - Tiles 1 to 7 pass a packet on unchanged two edges later. Tile 0 launches each configuration packet once, after the previous one returned, and never forwards a returned packet.
+
+The runs are ``test=random`` (seeds 1 and 2, tiles 0 and 5), ``test=backpressure`` (rare grants, tile 3), ``test=stream`` (four-quad rows at one a cycle), ``test=flush`` and ``test=reset`` (resets of 3 to 20 edges at every phase of a grant and of a ring round trip).
+With ``flush_idle`` at 1 the bench offers no screen-tile row while a warp is still due, because the issue of the partial warp ahead of a waiting row (interface specification, Warp assembly) is not modelled; ``+offer_waiting`` lifts that guard and the run then fails on the model, not on the tile.
+The bench runs in signoff's mutant check as an extra bench of the tile.
+
 Running
 -------
 

@@ -99,13 +99,21 @@ Third, each mutant changes one entry, so it can leave at most that entry in use 
    * - 12
      - ``!row_first || tag_available`` stuck at 1 in ``combine`` of ``pxd_scatter``
      - ``tag_available`` is low only while the tag buffer is full, which is never reached.
-   * - 98
-     - ``xbar_valid`` of ``pxd_warp_queue`` stuck at 1
-     - The egress reads a tile's ``xbar_valid`` only under its own beat select, which is set for the two cycles after a grant, when the tile sends a beat anyway. The spine is reset an edge before the tiles, so no select is left set across a reset. The change is seen at the tile's own port but never at the top's.
+
+Mutant 98, ``xbar_valid`` of ``pxd_warp_queue`` stuck at 1, survived the top's bench, because the egress reads a tile's ``xbar_valid`` only under its own beat select.
+It is now caught by the tile bench (tb/pxd_tile_tb.sv), which reads ``xbar_valid`` at every edge.
+Its own mutant check with that bench added (``tile_mutants_tilebench``):
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 314 s
+         fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+         note: control: 70.0% by the design's own bench alone, which is what binds at a release
+
+The control draw rises from 14 to 15 of 20 with the tile bench, and the 'all' draw stays at 23 of 30 with the seven survivors 9, 11, 12, 14, 20, 22 and 27 above.
 
 Signoff's proof tried each of these mutants at the tile's ports and left them undecided at its conflict or time-frame limit (for example ``Reached local conflict limit (500)`` for mutant 11 and ``Reached limit on the number of timeframes (8)`` for mutant 20).
 For mutants 98 and 102 it reported a difference at the tile's ports (``Networks are not equivalent``), because it starts from zeros with every tile input free.
-Mutant 98 is a real difference at the tile port, which only a bench with the tile as its design could catch.
 
 Not checked
 -----------

@@ -124,3 +124,18 @@ sources.VSS = [
   ["M6", 6.396, 75.536], ["M6", 15.484, 75.536], ["M6", 24.572, 75.536], ["M6", 33.660, 75.536], ["M6", 42.748, 75.536], ["M6", 51.836, 75.536],
   ["M6", 6.396, 83.216], ["M6", 15.484, 83.216], ["M6", 24.572, 83.216], ["M6", 33.660, 83.216], ["M6", 42.748, 83.216], ["M6", 51.836, 83.216],
 ]
+
+# the tile alone, with the bench as the spine, so that every tile output is
+# read in every cycle, including those the top's egress ignores
+[[extra_bench]]
+top = "pxd_tile_tb"
+files = ["tb/pxd_model_pkg.sv", "tb/pxd_tile_tb.sv"]
+plusargs = [
+  "+test=random +seed=1",
+  "+test=random +seed=2",
+  "+test=backpressure +seed=3",
+  "+test=stream +seed=4",
+  "+test=flush +seed=5",
+  "+test=reset +seed=6",
+  "+test=reset +seed=7",
+]
