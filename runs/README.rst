@@ -188,3 +188,21 @@ Overflow and DRC counts come from routing and are blank before it.
      - 0
      - 0
      - 3,392
+   * - ``tile_mutants_tilebench``
+     - tile
+     - mutant check with the tile bench added, control draw passed, all draw open
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``full_signoff``
+     - tile
+     - make signoff from a clean checkout: routed, ECO, whole sign-off open only on mutants
+     - +12.4
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 2,342

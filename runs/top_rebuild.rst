@@ -51,3 +51,36 @@ The trunk's first level is about 125 um of wire each way from the clock pin, and
 The gate before detailed routing was changed to let a few hold misses through to the ECO, which places a delay cell in front of any endpoint that its repair leaves.
 After detailed routing hold was met in the flow's report, so no such cell was needed.
 A wider rule on the trunk's nets, or balancing the branches again after global routing, is the lasting fix and was not tried.
+
+Flat timing
+-----------
+
+scripts/flat_timing.tcl on the routed top before its ECO and the tile's final netlist and parasitics (``make top-flat-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Result
+     - Setup (ps)
+     - Hold (ps)
+   * - ``func`` at SS
+     - FAIL
+     - -6.9 whole design (TNS -10.29), -1.9 across the tile boundary (u_tile_2 ``xbar_data[44]`` to the ``g_core[7]`` egress), +29.1 inside the tiles
+     - +8.7 whole design, +41.4 across the boundary
+   * - ``func`` at FF
+     - PASS
+     -
+     -
+   * - ``shift`` at SS
+     - PASS
+     -
+     -
+   * - ``shift`` at FF
+     - not seen
+     -
+     -
+
+The whole-design miss is the top's own setup miss above, which sign-off on the tile's views also lists.
+The ring-input miss of 189.3 ps (runs/top_flat_timing.rst) is gone with the views' input slew limit and the ring stages placed halfway.
+The run of ``shift`` at FF was cut off when the machine stopped, so its result was not seen.

@@ -10,9 +10,11 @@ from collections import Counter
 from pathlib import Path
 
 
-def run_power(level, run, out, cores):
+def run_power(level, run, out, cores, defines):
     command = ["signoff", "run", f"signoff/{level}.toml", "--only", "power", "-j", str(cores),
                "-D", f"power_run={run}", "--out", str(out)]
+    for define in defines:
+        command += ["-D", define]
     subprocess.run(command, check=False)
     report = out / "report.json"
     if not report.exists():
@@ -44,16 +46,18 @@ def main():
     parser.add_argument("level")
     parser.add_argument("--cores", type=int, default=3)
     parser.add_argument("--reuse", action="store_true", help="read earlier runs instead of running")
+    parser.add_argument("-D", dest="defines", action="append", default=[], help="NAME=VALUE for the configuration's [vars]")
+    parser.add_argument("--folder", default="build/power")
     options = parser.parse_args()
 
-    folder = Path("build/power")
+    folder = Path(options.folder)
     figures, units = {}, {}
     for run in ("virus", "workload"):
         out = folder / f"{options.level}.{run}"
         if options.reuse:
             report = json.loads((out / "report.json").read_text())
         else:
-            report = run_power(options.level, run, out, options.cores)
+            report = run_power(options.level, run, out, options.cores, options.defines)
         power = report.get("figures", {}).get("power_mw")
         if power is None:
             sys.exit(f"FAIL the {run} run gave no power_mw")

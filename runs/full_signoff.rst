@@ -1,0 +1,63 @@
+make signoff from a clean checkout
+==================================
+
+``make signoff SIGNOFF_ARGS=--record`` (scripts/full_signoff.sh) was started on an empty build folder, on a new machine, from commit 9ad50d8 with the tile bench added during the run (commit 1f9a1e6, before the tile's sign-off started).
+The tile's flow runs on 8 threads and the top's on 8, with the tile's sign-off (6 cores) and own checks beside the top's layout.
+
+Tile
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (UTC)
+     - Result
+   * - synthesis to global routing
+     - 20:40 to 20:54
+     -
+   * - detailed routing
+     - 58 min
+     - 0 violations after 7 iterations (5,964, 841, 669, 35, 1, 1, 0)
+   * - ECO (flow/pxd_tile/eco.tcl)
+     - 36 min
+     - routed: setup +12.5 ps, hold +6.9 ps, 26 slew violations; repaired: hold +8.1 ps, 0 slew violations, 14 nets routed again, 0 violations
+   * - views (LEF, slow, fast, typical, one session each)
+     - 22:37 to 22:38
+     -
+   * - whole sign-off, ``--record``
+     - 17 min
+     - OPEN, 25 passed, open only on mutants (23 of 30); the 19 recorded figures equal runs/signoff.csv, so the file did not change
+   * - floorplan check, scan shift, four-state check
+     - 1 min
+     - pass; 51.4% utilization, 440 of 1,320 M6 tracks in 11 bands; 4 chains of 808 and 809 flops, 3,498 bits
+   * - virus against workload
+     - 9 min
+     - pass, 7.348 against 7.337 mW
+   * - virus IR of each tile instance
+     - 25 min
+     - pass, worst 0.429% VDD (u_tile_1), 0.373% VSS
+
+.. code-block:: text
+
+   SIGNOFF OPEN pxd_tile (not signed off): 25 passed; open: mutants; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+
+A rebuild from committed files on another machine thus gave the tile's recorded setup (+12.374 ps), hold (+7.204 ps), power (7.3484 mW) and wire length (88,086 um) exactly.
+Detailed routing takes an hour for 14,000 cells, most of it in the first iteration (19 minutes, 2 hours of CPU); the cause was not looked into.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (UTC)
+     - Result
+   * - synthesis to clock tree
+     - 22:38 to 22:59
+     -
+   * - global routing and repair
+     - 57 min
+     - no overflow; setup -12.7 ps, hold -28.8 ps on 5 endpoints (the same as ``top_rebuild``)

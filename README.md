@@ -5,7 +5,7 @@ Eight identical tiles each take one depth unit's visible-pixel stream, a row of 
 A spine along the north edge sends each warp, as two 140-bit beats, to the core that owns its screen tile, against per-core credits.
 The block is implemented in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as one hardened tile (`pxd_tile`) placed eight times and a top level (`pxd_top`).
 
-**Status: not signed off. RTL frozen** at commit 949be41 (doc/plan.rst, RTL freeze). The tile's whole sign-off run is open only on mutants (23 of 30 against 26, explained below). The top is routed on the tile's final views and has had one whole sign-off run before its ECO, which failed on setup by 5.2 ps, on the slew of the unbuffered `scan_enable` net and on static IR in the spine (see Open items). Its ECO (`make top-eco`), which buffers `scan_enable` and repairs setup, was still in detailed routing when this state was recorded, so its result is not measured.
+**Status: not signed off. RTL frozen** at commit 949be41 (doc/plan.rst, RTL freeze). `make signoff` was run from a clean checkout (run `full_signoff`, below): the tile was rebuilt to GDS with the same figures as its recorded run, and its whole sign-off is open only on mutants (23 of 30 against 26, explained below). The top was rebuilt to a routed database with the same figures as run `top_rebuild`; its routed state before the ECO misses setup by 6.9 ps on one endpoint and has 392 slew violations, and its ECO, its whole sign-off after the ECO and the own checks after it had not finished when this state was recorded (see Open items).
 
 ![Top level after routing on the tile's final views: eight tiles along the south edge, the beat buses on M4 in the spine and on the tiles' M6 bands, egress regions along the north edge and the arbitration region in the middle](runs/layout_top_final.png)
 
@@ -15,19 +15,19 @@ The picture is made by scripts/layout_picture.tcl from the routed top of run `to
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Clock at SS, `func`, tile | 1.0 ns, WNS >= 0 | +12.4 ps, TNS 0, on sign-off's extraction | `tile_record` |
-| Clock at SS, `func`, top | 1.0 ns, WNS >= 0 | -5.2 ps, 8 of 6,337 endpoints, before the ECO (a miss) | `top_signoff` |
-| Hold at SS and FF | >= 0 with 8 ps uncertainty | tile +7.2 ps (SS), +8.0 ps (FF); top met in every mode and corner | `tile_record`, `top_signoff` |
-| Flat timing across both levels | both levels' netlists and parasitics, `func` and `shift`, SS and FF | inside every tile +28.3 ps setup and +28.8 ps hold at SS; across the boundary -189.3 ps on the ring input of `u_tile_0` (a miss that sign-off on the tile's views does not show) | `top_flat_timing` |
-| Modes | `func` 1.0 ns, `shift` 10 ns, full scan, clock gating | both modes signed off at the tile; scan shift through all 36 chains of the top with the eight tiles (32,838 bits) | `tile_record`, `top_scan_shift` |
-| Port budgets | 450 ps in on `depth_*`, 500 ps on credits, 550 ps out on `warp_*` | in constraints/pxd_top.func.sdc; the top's `sdc` and `constrained` checks pass | `top_signoff` |
+| Clock at SS, `func`, tile | 1.0 ns, WNS >= 0 | +12.4 ps, TNS 0, on sign-off's extraction | `full_signoff` (equal to `tile_record`) |
+| Clock at SS, `func`, top | 1.0 ns, WNS >= 0 | -6.9 ps on 1 of 6,337 endpoints on the routed top before its ECO (a miss); the ECO reached +2.6 ps before its routing, which was not finished | `top_rebuild` |
+| Hold at SS and FF | >= 0 with 8 ps uncertainty | tile +7.2 ps (SS), +8.0 ps (FF); top +6.5 ps in the flow's report | `full_signoff`, `top_rebuild` |
+| Flat timing across both levels | both levels' netlists and parasitics, `func` and `shift`, SS and FF | before the top's ECO: whole design -6.9 ps in `func` at SS (the top's own miss), -1.9 ps across the boundary, +29.1 ps inside the tiles; `func` at FF and `shift` at SS pass | `top_rebuild` |
+| Modes | `func` 1.0 ns, `shift` 10 ns, full scan, clock gating | both modes signed off at the tile; scan shift through the tile's 4 chains (3,498 bits) on the rebuilt tile | `full_signoff`, `top_scan_shift` |
+| Port budgets | 450 ps in on `depth_*`, 500 ps on credits, 550 ps out on `warp_*` | in constraints/pxd_top.func.sdc; the top's `sdc` and `constrained` checks pass | `top_rebuild` |
 | SLVT share | at most 35% of cells | tile 10.5% routed (scripts/check_vt_share.tcl), top 29.2% after placement | `tile_route`, `top_place_tile_views` |
-| Tile utilization | 52% | 51.4% after placement (55.5% routed) | scripts/check_floorplan.tcl on `tile_route` |
+| Tile utilization | 52% | 51.4% after placement (scripts/check_floorplan.tcl) | `full_signoff` |
 | Tile outline | portrait near 1:1.6 | core 51.678 x 82.62 um, 1.599 | `tile_place_2` |
 | Channels between tiles | at most 12 um | 7.986 um | `top_place_tile_views` |
-| Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile 0 shapes above M6 (scripts/check_floorplan.tcl on the final tile); top's `routing` check passes | `tile_route`, `top_signoff` |
-| Static IR at the virus current | 2.4% per rail (0.5% tile, 1.9% top) | tile instances 0.428% to 0.429% VDD, 0.373% VSS at the M7 landing points, 7.348 to 7.358 mW each; top 2.353% VDD and 2.159% VSS in the spine (a miss) | `tile_instance_ir`, `top_signoff` |
-| Virus power against the workload | at least equal | tile 7.348 against 7.337 mW (1.002); top not yet compared | runs/virus_power.rst |
+| Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile's `routing` check passes, 440 of 1,320 M6 tracks kept free in 11 bands; top's `routing` check passes | `full_signoff`, `top_rebuild` |
+| Static IR at the virus current | 2.4% per rail (0.5% tile, 1.9% top) | tile instances 0.428% to 0.429% VDD, 0.373% VSS at the M7 landing points, 7.348 to 7.358 mW each; top 0.836% VDD and 0.782% VSS | `full_signoff`, `top_rebuild` |
+| Virus power against the workload | at least equal | tile 7.348 against 7.337 mW (1.002); top not yet compared | `full_signoff` |
 | Latency without contention | at most 10 cycles | 9 (7 for an isolated warp) | bench `test=latency`, top `goals` |
 | Throughput | 32 quads a cycle | 32.0000 | bench `test=workload`, top `goals` |
 | Tile size | 24,000 cells planned | 13,776 cells after synthesis at queue depth 6 | runs/trial_synthesis.rst |
@@ -68,9 +68,11 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 ## Open items
 
 Every check that does not pass yet stands in `signoff/pending` with its figure.
-The tile's mutants reach 23 of 30 against a bar of 26: the survivors sit in tag-buffer bookkeeping that no port can show, because at most 14 of its 16 entries are ever live (review finding T1, runs/mutants.rst).
-The top's first whole sign-off run (runs/top_signoff.rst) failed on setup (-5.2 ps), on the slew of `scan_enable` (the flow reads the functional SDC, whose case analysis kept every stage from buffering it), and on static IR in the spine (2.35% VDD against the top's 1.9%). The ECO stage buffers `scan_enable` and repairs setup (before routing it read +9.0 ps setup and 70 slew violations left of 2,031), but its routed result, the top's whole run after it and `make signoff` end to end were not run; the spine's grid needs more straps or feed points, which means a new floorplan of the top.
-Flat timing finds a -189.3 ps path from the spine's west ring stage into tile 0 that sign-off on the tile's views does not show; its cause is not yet found.
+The tile's mutants reach 23 of 30 against a bar of 26: the survivors sit in tag-buffer bookkeeping and the scatter's full-buffer term, which no port can show, because at most 14 of its 16 entries are ever live (review finding T1, runs/mutants.rst). The tile bench (tb/pxd_tile_tb.sv) now catches the `xbar_valid` mutant that the top's bench could not see.
+Because the tile's whole run says OPEN, the top's `levels` check cannot pass.
+The rebuilt top (runs/top_rebuild.rst) misses setup by 6.9 ps on one endpoint and has 392 pins over the 320 ps slew limit before its ECO. The scripted ECO (flow/pxd_top/eco.tcl) reached +2.6 ps setup and 66 slew violations before its routing in an earlier run, but detailed routing stopped twice on a pin without an access point (DRT-1231) and was cut off; its routed result and the top's whole sign-off after it are not measured.
+The top's static IR now meets its share (0.836% VDD, 0.782% VSS, runs/top_ir_spine.rst).
 The virus's clock and scatter power stay below the workload's (0.912 and 0.716) although its total is higher.
+`make signoff` from a clean checkout takes longer than one working session: the tile's detailed routing takes an hour and the top's more than two, so the end-to-end run (runs/full_signoff.rst) has not yet reached the top's sign-off.
 
 Own checks that stand in for items `signoff` does not measure: scripts/check_floorplan.tcl and scripts/check_top_floorplan.tcl (floorplan, bands, pins, layers, chains), scripts/xcheck.sh (no unknown output after reset), scripts/check_vt_share.tcl (SLVT share), scripts/scan_shift.py (scan shift through every chain), scripts/compare_power.py (virus against workload) and scripts/flat_timing.tcl (flat timing across the levels).
