@@ -206,3 +206,12 @@ Overflow and DRC counts come from routing and are blank before it.
      - 0
      - 0
      - 2,342
+   * - ``top_pre_eco``
+     - top
+     - whole sign-off and own checks of the routed top before its ECO, open on setup, slew and levels
+     - -6.9
+     - -6.9
+     - +7.1
+     - 0
+     - 0
+     - 3,168

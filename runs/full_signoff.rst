@@ -61,3 +61,16 @@ Top
    * - global routing and repair
      - 57 min
      - no overflow; setup -12.7 ps, hold -28.8 ps on 5 endpoints (the same as ``top_rebuild``)
+   * - detailed routing
+     - 2 h 11 min, 26.6 GB peak
+     - 0 violations after 9 iterations (27,087, 9,148, 7,561, 787, 130, 14, 2, 2, 0), the same counts as ``top_rebuild``, which took 66 minutes on the machine before
+   * - final report and GDS
+     - 02:11 to 02:18
+     -
+   * - ECO
+     - stopped
+     - stopped at 02:27 in its first step, because its routing could not end within the working session
+
+The routed database was copied at 02:18, and its whole sign-off and own checks were run beside the ECO (run ``top_pre_eco``, below).
+The end-to-end run therefore stops short of the top's ECO, views and sign-off, and ``make signoff`` has not yet passed from start to end.
+The first step of the ECO stage also repeats the final report that the previous stage has just made (about 10 minutes); that was not changed.
