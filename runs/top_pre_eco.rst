@@ -83,3 +83,21 @@ Own checks
      - 85 items passed, none failed; channels 7.986 um, signals up to M7 only, ``scan_enable`` to all 1,878 spine scan flops, 12 clock gates and 8 tiles through buffers only
    * - SLVT share (scripts/check_vt_share.tcl)
      - tile 1,662 of 14,927 cells (11.1%), top 5,728 of 26,694 (21.5%), at most 35%
+
+Virus against workload
+----------------------
+
+scripts/compare_power.py on the same database fails at the top:
+
+.. code-block:: text
+
+   item                                 virus mW  workload mW   ratio
+   total                                 85.7878      88.4090   0.970  short
+   sequential                             3.1756       3.2709   0.971  below
+   combinational                         20.6806      23.2065   0.891  below
+   clock                                  3.1448       3.1448   1.000
+   FAIL the virus draws less than the workload in: total
+
+Sign-off counts each tile instance with the 7.348 mW of the tile's own run in both, so the whole gap of 2.6 mW lies in the spine, mostly in its combinational logic: the virus keeps the tiles busy but moves fewer beats through the spine's buses and egresses than the workload.
+The per-instance rows of the script read 0 at the top, because the tiles' power is not listed by instance there; each instance's own virus power is given by ``make tile-instance-ir`` instead (7.348 to 7.358 mW).
+The virus bench was not changed in this run, and the miss is listed as ``virus_power`` in signoff/pending.

@@ -27,7 +27,7 @@ The picture is made by scripts/layout_picture.tcl from the routed top of run `fu
 | Channels between tiles | at most 12 um | 7.986 um (scripts/check_top_floorplan.tcl on the routed top) | `top_pre_eco` |
 | Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile's `routing` check passes, 440 of 1,320 M6 tracks kept free in 11 bands; top's `routing` check passes and no signal wire lies above M7 | `full_signoff`, `top_pre_eco` |
 | Static IR at the virus current | 2.4% per rail (0.5% tile, 1.9% top) | tile instances 0.428% to 0.429% VDD, 0.373% VSS at the M7 landing points, 7.348 to 7.358 mW each; top 0.84% VDD and 0.78% VSS fed at the bumps | `full_signoff`, `top_pre_eco` |
-| Virus power against the workload | at least equal | tile 7.348 against 7.337 mW (1.002); top not yet compared | `full_signoff` |
+| Virus power against the workload | at least equal | tile 7.348 against 7.337 mW (1.002); top 85.788 against 88.409 mW (0.970, a miss in the spine) | `full_signoff`, `top_pre_eco` |
 | Latency without contention | at most 10 cycles | 9 (7 for an isolated warp) | bench `test=latency`, top `goals` |
 | Throughput | 32 quads a cycle | 32.0000 | bench `test=workload`, top `goals` |
 | Tile size | 24,000 cells planned | 13,776 cells after synthesis at queue depth 6 | runs/trial_synthesis.rst |
@@ -72,7 +72,7 @@ The tile's mutants reach 23 of 30 against a bar of 26: the survivors sit in tag-
 Because the tile's whole run says OPEN, the top's `levels` check cannot pass.
 The rebuilt top (runs/top_pre_eco.rst) misses setup by 6.9 ps on one endpoint and has 392 pins over the 320 ps slew limit at SS (71 at TT, 43 at FF) before its ECO. The scripted ECO (flow/pxd_top/eco.tcl) reached +2.6 ps setup and 66 slew violations before its routing in an earlier run, but detailed routing stopped twice on a pin without an access point (DRT-1231) and was cut off; its routed result and the top's whole sign-off after it are not measured.
 The top's static IR now meets its share (0.836% VDD, 0.782% VSS, runs/top_ir_spine.rst).
-The virus's clock and scatter power stay below the workload's (0.912 and 0.716) although its total is higher.
+At the tile the virus's total is above the workload's, although its clock and scatter power stay below (0.912 and 0.716). At the top the virus draws 3% less than the workload, all of it in the spine's logic (runs/top_pre_eco.rst), so the virus bench needs a run that keeps every link busy.
 `make signoff` from a clean checkout takes longer than one working session on this machine (tile about 2 hours, top 3.5 hours to its routed database before the ECO), so the end-to-end run (runs/full_signoff.rst) was stopped at the top's ECO; the top's views and `make handoff` were not run this time.
 
 Own checks that stand in for items `signoff` does not measure: scripts/check_floorplan.tcl and scripts/check_top_floorplan.tcl (floorplan, bands, pins, layers, chains), scripts/xcheck.sh (no unknown output after reset), scripts/check_vt_share.tcl (SLVT share), scripts/scan_shift.py (scan shift through every chain), scripts/compare_power.py (virus against workload) and scripts/flat_timing.tcl (flat timing across the levels).
