@@ -49,7 +49,7 @@ A bench run is named by its plusargs in designs/pxd_top.json.
    * - R7
      - With fully covered rows the scatter selects never change, so the virus could draw less than the workload.
      - medium
-     - Primitive IDs and positions complemented row to row, slots s and s+4 complemented, a new screen tile every row.
+     - A new screen tile every row; in each half of a row the even and then the odd bits of primitive IDs and positions inverted row to row, lanes 0 to 3 one row ahead of lanes 4 to 7, so that every quad changes on every row and every beat-bus wire on three beats of four; slots s and s+4 complemented; a row every second cycle and the inverse of the link's last cycle in between.
      - ``test=virus``, with the power comparison against ``test=workload``
    * - R8
      - Reserving every third M6 track left only minimum-width M6 supply straps, with a drop in neither level's IR share.
@@ -99,5 +99,5 @@ A bench run is named by its plusargs in designs/pxd_top.json.
    * - P1
      - Found in the power comparison of the routed tile: a fully covered row fills its own warp, so the virus is accepted at one row every two cycles while the sustained workload's four-quad rows stream every cycle. The assembly register and its clock tree are loaded half as often, and the tile draws 0.996 of the workload's power (0.718 in the scatter's registers).
      - medium
-     - The virus makes up the total elsewhere within its definition: tags over all eight bits under hash masks with an even bit count, tags complemented six rows apart so that every queue write changes the entry, and a complemented waiting row offered while the tile is not ready. The routed tile then draws 7.348 against 7.337 mW (1.002). Its clock and the scatter's registers still draw less than under the workload (0.912 and 0.716), so the scatter's drop is analysed below the workload's local current.
+     - The virus makes up the total elsewhere within its definition: tags over all eight bits under hash masks with an even bit count, tags complemented six rows apart so that every queue write changes the entry, rows offered every second cycle with the inverse of the link's last cycle in between, which the input register loads, and bit parities alternated row to row so that the beat buses across the spine switch more than under the workload. The routed tile draws 7.891 against 7.337 mW (1.076) and the top 95.184 against 88.409 mW (1.077) (run ``virus_rows``). The tile's clock and the scatter's registers still draw less than under the workload (0.900 and 0.591), so the scatter's drop is analysed below the workload's local current.
      - scripts/compare_power.py, runs/virus_power.rst

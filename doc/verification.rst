@@ -95,8 +95,8 @@ Runs
      - Isolated warps arrive 7 edges after the completing row, the flushed warp 7 and the row's own warp 9. Prints ``warp_latency_cycles``.
      - R1, Latency
    * - ``test=virus``
-     - Hash masks 0xFF, 0x3C and 0x66 written to every tile, so that a tag and its complement reach the same core. One four-quad row per tile, then fully covered rows, each a new screen tile on the tile's own core, with primitive IDs and positions complemented from row to row. The tag is complemented in a 12-row pattern (0, 1, 0, 1, 0, 1, 1, 0, 1, 0, 1, 0). While a tile holds ``depth_ready`` low it is offered a fully covered row with ``depth_end`` low and the previous tag inverted.
-     - Every accepted row is a fully covered end row on the tile's own core and the complement of the row before. Slots ``s`` and ``s + 4`` of every warp in the window are complements, and tags A and B are the complements of those six warps earlier. Every tile issues at least 0.45 warps a cycle and is offered at least 450 rows while not ready. Prints ``virus_start_ns`` and ``virus_end_ns``.
+     - Hash masks 0xFF, 0x3C and 0x66 written to every tile, so that a tag and its complement reach the same core. One four-quad row per tile, then a fully covered row every second cycle, each a new screen tile on the tile's own core. Primitive IDs and positions follow the pattern in Power virus below, and the tag is complemented in a 12-row pattern (0, 1, 0, 1, 0, 1, 1, 0, 1, 0, 1, 0). In every cycle in which a tile takes no row, the link carries the inverse of its previous cycle on ``depth_tag``, ``depth_primitive`` and ``depth_position``, with ``depth_end`` low and full coverage.
+     - Every accepted row is a fully covered end row on the tile's own core. Against the row before, it inverts one parity of bits in every quad of lanes 0 to 3 and the other parity in lanes 4 to 7, and it is the complement of the row two before. In every warp in the window, slots ``s`` and ``s + 4`` are complements, every slot is the complement of the same slot in the tile's warp two before, and tags A and B are the complements of those six warps earlier. Every tile issues at least 0.45 warps a cycle, keeps ``depth_ready`` high for the whole window and has at least 450 idle cycles in it. Prints ``virus_start_ns`` and ``virus_end_ns``.
      - R7, S3
    * - ``test=random +seed=1``, ``+seed=2``
      - Random screen tiles (1 to 18 rows, 0 to 8 quads a row) to random cores, random gaps, random credit delays and withheld credits, configuration rows inside tile 0's stream, and writes to every tile at quiet times.
@@ -133,6 +133,29 @@ Runs
 
 ``merge_rows.hex`` holds one row a line as five hex fields, tile, gap before the row, end, tag and lane mask.
 The tag's bits 2:0 name the core under the reset configuration, and the coverage, primitive IDs and positions are drawn by the bench.
+
+Power virus
+-----------
+
+The virus must draw at least the sustained workload's power in each tile and in the spine.
+A fully covered row fills one warp, and a tile issues one warp every two cycles, so the virus moves as many warps as the workload and differs from it only in the values that it moves.
+
+With the four-quad row that starts the run, every warp holds lanes 4 to 7 of one row in slots 0 to 3 (beat 0) and lanes 0 to 3 of the next row in slots 4 to 7 (beat 1).
+A wire of a tile's beat bus therefore carries bit ``b`` of lane ``l + 4`` and of lane ``l`` in turn, one row apart.
+The tile's row registers and scatter switch when a bit changes from one row to the next, while the beat buses that cross the spine to all eight egresses switch when it changes from one beat to the next.
+For one wire, a bit that changes on every row changes on only every second beat, and a bit that changes on every beat never changes from row to row.
+Complementing whole rows keeps the scatter busy but switches each beat-bus wire on only half the beats, the rate of the workload's random slots, which also switch the coverage bits that fully covered rows hold constant.
+
+The virus therefore inverts, from one row to the next, the even bits of every primitive ID and position in one half of the row and the odd bits in the other half, and swaps the parities on the next row.
+Lanes 0 to 3 run one row ahead of lanes 4 to 7.
+Every quad changes on every row, each row is the complement of the row two before, the two halves of a warp are complements, and each beat-bus wire changes on three beats of four.
+Because a row is the complement of the row two before, a warp is also the complement of the warp two before and of the warp six before, so every queue entry changes on every write.
+
+A tile that is offered a row on every cycle takes one every second cycle.
+The skid register then holds one row while the input register holds the next with its clock gated off, and the scatter sees each row for two cycles.
+The virus instead offers a row on every second cycle, so ``depth_ready`` stays high and the input register loads the idle cycle's inverse row between two rows.
+The input register and the scatter behind it then switch on every edge, which makes up in the tile for the bits that no longer change on every row.
+Because the queue is not backed up, the spine's request tokens come and go as under the workload.
 
 Tag-buffer entry reuse
 ----------------------

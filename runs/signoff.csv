@@ -13,7 +13,7 @@ pxd_tile,excepted_endpoints,0
 pxd_tile,exceptions,1
 pxd_tile,hold_slack_ns,0.007204
 pxd_tile,period_ns,1
-pxd_tile,power_mw,7.34836
+pxd_tile,power_mw,7.89098
 pxd_tile,setup_slack_ns,0.012374
 pxd_tile,synth_cells,14027
 pxd_tile,timed_endpoints,13416

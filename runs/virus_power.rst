@@ -121,3 +121,136 @@ The script still reports a failure, for the clock and for the scatter's register
 Only the total passes, with 0.011 mW of margin, so a change of the tile's netlist can turn it again.
 The per-unit shortfall means that the scatter's IR hot spot is analysed below the current that the workload draws there.
 The top level's comparison was not run.
+
+Second change: alternating parities, a row every second cycle (run ``virus_rows``)
+----------------------------------------------------------------------------------
+
+The first comparison at the top (run ``top_pre_eco``, runs/top_pre_eco.rst) failed: 85.788 mW under the virus against 88.409 mW under the workload (0.970), with each tile instance counted at the tile's own figure in both runs, so the whole gap lay in the spine (combinational 20.68 against 23.21 mW).
+Both runs move four warps a cycle, so the gap is in the values that the spine sees, not in their number.
+
+Cause
+~~~~~
+
+Toggles per cycle were counted on the RTL simulation of both windows with a toggle counter that is not part of the repository; the figures below are that probe's, for all eight tiles or links together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signals
+     - Old virus
+     - Workload
+     - New virus
+   * - tile beat buses (``beat_data``) into the spine
+     - 496
+     - 556
+     - 720
+   * - egress ``selected_data`` and ``warp_data`` registers
+     - 496 and 504
+     - 556 and 564
+     - 720 and 728
+   * - request, grant and ``head_valid``
+     - 24
+     - 44
+     - 44
+   * - ``depth_*`` inputs
+     - 949
+     - 997
+     - 1,397
+   * - warp queue entries
+     - 76
+     - 517
+     - 968
+
+Most of the spine's power is in the repeaters of the beat buses, which cross the spine to all eight egresses, and the old virus switched those buses at 0.89 of the workload's rate, the same ratio as the spine's combinational power (0.891).
+With the four-quad row that starts the run, every warp holds lanes 4 to 7 of one row in its first beat and lanes 0 to 3 of the next row in its second, so a beat-bus wire carries lane ``l + 4`` and lane ``l`` in turn.
+Complementing whole rows switched each such wire on every second beat only, and the 16 coverage wires of a beat never moved, where the workload's random slots switch all 128 wires at about half rate.
+A pattern that changes a bit on every beat leaves it unchanged from row to row, which the tile's row registers and scatter need: a trial that only alternated the halves reached the spine's figures but dropped the tile to 6.423 mW.
+
+Change
+~~~~~~
+
+From one row to the next, each half of the row inverts the even bits of every primitive ID and position, then the odd bits on the next row, with lanes 0 to 3 one row ahead of lanes 4 to 7 (doc/verification.rst, Power virus).
+Every quad still changes on every row, each row is the complement of the row two before, and each beat-bus wire changes on three beats of four.
+A row is offered every second cycle, the rate at which a tile takes full rows, so ``depth_ready`` stays high; in each cycle without a row the link carries the inverse of its previous cycle with ``depth_end`` low and full coverage, which the input register loads, so that register and the scatter switch on every edge.
+The bench checks the new pattern: the parity inversion against the row before, the complement of the row two before, each warp slot the complement of the same slot two warps before, ``depth_ready`` high for the whole window, at least 450 idle cycles a tile, besides the checks that stay (end rows on the tile's own core, slots ``s`` and ``s + 4`` complements, tags against six warps before, at least 3,600 warps).
+Each new check was seen to fail on a copy of the bench with the fault it guards against (whole-row complement, no pacing, both halves in one phase, the row checks removed).
+
+Result
+~~~~~~
+
+.. code-block:: text
+
+   python3 scripts/compare_power.py pxd_tile --cores 3 --folder <scratch>/tile
+   python3 scripts/compare_power.py pxd_top --cores 3 -D top_results=<routed top before its ECO> --folder <scratch>/top
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Workload (mW)
+     - Old virus (mW)
+     - New virus (mW)
+     - Ratio
+   * - tile total
+     - 7.3370
+     - 7.3484
+     - 7.8910
+     - 1.076
+   * - tile sequential
+     - 2.4512
+     - 2.5638
+     - 2.6398
+     - 1.077
+   * - tile combinational
+     - 3.1929
+     - 3.2403
+     - 3.7282
+     - 1.168
+   * - tile clock
+     - 1.6929
+     - 1.5442
+     - 1.5230
+     - 0.900
+   * - ``u_row_input`` registers and clock
+     - 0.6472
+     - 0.8341
+     - 0.7790
+     - 1.204
+   * - ``u_scatter`` registers and clock
+     - 0.5566
+     - 0.3984
+     - 0.3288
+     - 0.591
+   * - ``u_tag_buffer`` registers and clock
+     - 0.1085
+     - 0.1613
+     - 0.1742
+     - 1.605
+   * - ``u_warp_queue`` registers and clock
+     - 1.0985
+     - 1.1321
+     - 1.3186
+     - 1.200
+   * - top total (tiles at 7.348 mW each in both)
+     - 88.4090
+     - 85.7878
+     - 95.1836
+     - 1.077
+   * - top sequential
+     - 3.2709
+     - 3.1756
+     - 3.5967
+     - 1.100
+   * - top combinational
+     - 23.2065
+     - 20.6806
+     - 29.6553
+     - 1.278
+
+Both comparisons pass.
+The tile's clock and the scatter's registers stay below the workload's, since a full row still arrives only every second cycle and the fill count stays at 4; only totals are judged.
+The top's comparison counted every tile at the old virus's 7.348 mW; at the tile's new 7.891 mW the top's virus total only grows.
+
+The tile's whole sign-off with the new virus (run ``tile_virus_rows``, ``signoff run signoff/pxd_tile.toml -j 3 --record``) records 7.891 mW and fails its IR check on VSS: 0.53% against 0.5%, 3.71 mV at a clock leaf of the row input register by the tile's south edge (VDD 0.475%).
+The row input register now loads on every edge, and it lies along the south edge where the ``depth_*`` pins enter, so the drop there grew by about half while the tile's power grew by 7.4%.
+The miss is listed in signoff/pending.

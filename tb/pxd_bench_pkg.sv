@@ -78,9 +78,12 @@ package pxd_bench_pkg;
     // power virus
     logic [7:0] virus_tag[TILES];
     row_t       virus_last[TILES];
-    bit         virus_last_full[TILES];
-    int         virus_waiting[TILES];
+    row_t       virus_before[TILES];
+    int         virus_rows[TILES];
+    int         virus_idle[TILES];
+    int         virus_not_ready[TILES];
     logic [15:0] virus_tags[TILES][$];
+    logic [WARP_BITS-1:0] virus_warps[TILES][$];
 
     // values for the coming edge
     logic [7:0] ready_now;
@@ -325,6 +328,8 @@ package pxd_bench_pkg;
       int quads;
       logic [7:0] tag;
       row_t row;
+      logic [19:0] low_flip;
+      logic [19:0] high_flip;
       logic [19:0] flip;
 
       if (stim[tile].size() > 0)
@@ -335,16 +340,18 @@ package pxd_bench_pkg;
           stream_count[tile]++;
         end
         STREAM_VIRUS: begin
-          flip = stream_count[tile][0] ? 20'hFFFFF : 20'h00000;
           row.config_row = 0;
           row.end_mark = 1;
           row.tag = virus_tag[tile] ^ {8{virus_tag_phase(stream_count[tile])}};
+          low_flip = virus_flip(stream_count[tile] + 1);
+          high_flip = virus_flip(stream_count[tile]);
           for (int lane = 0; lane < LANES; lane++) begin
+            flip = lane < 4 ? low_flip : high_flip;
             row.coverage[4*lane +: 4] = 4'hF;
             row.primitive_id[20*lane +: 20] = (20'h5A3C6 + 20'(tile * 4099 + (lane % 4) * 257)) ^ flip;
             row.position[8*lane +: 8] = (8'(8'h93 + tile * 37 + (lane % 4) * 19)) ^ flip[7:0];
           end
-          push_row(tile, row, 0);
+          push_row(tile, row, 1);
           stream_count[tile]++;
         end
         STREAM_RANDOM: begin
@@ -474,6 +481,13 @@ package pxd_bench_pkg;
         for (int slot = 0; slot < 4; slot++)
           if (warp_slot(bits, slot)[27:0] != ~warp_slot(bits, slot + 4)[27:0])
             fail($sformatf("virus warp of tile %0d: slots %0d and %0d are not complements", source, slot, slot + 4));
+        virus_warps[source].push_back(bits);
+        if (virus_warps[source].size() > 2) begin
+          for (int slot = 0; slot < 8; slot++)
+            if (warp_slot(bits, slot)[27:0] != ~warp_slot(virus_warps[source][0], slot)[27:0])
+              fail($sformatf("virus warp of tile %0d: slot %0d is not the complement of two warps before", source, slot));
+          void'(virus_warps[source].pop_front());
+        end
         virus_tags[source].push_back(header[18:3]);
         if (virus_tags[source].size() > 6) begin
           if (virus_tags[source][0] != ~header[18:3])
@@ -668,9 +682,10 @@ package pxd_bench_pkg;
           end
         end
         accepted[tile] = valid_next[tile] && ready_now[tile];
-        if (stream[tile] == STREAM_VIRUS && valid_next[tile] && !ready_now[tile] && rst_n) begin
-          row_next[tile] = virus_waiting_row(tile, row_next[tile]);
-          virus_waiting[tile]++;
+        if (stream[tile] == STREAM_VIRUS && !accepted[tile] && rst_n) begin
+          row_next[tile] = virus_inverse_row(tile);
+          if (!valid_next[tile])
+            virus_idle[tile]++;
         end
         if (accepted[tile]) begin
           void'(stim[tile].pop_front());
@@ -1093,44 +1108,79 @@ package pxd_bench_pkg;
       return count % 12 < 6 ? count[0] : !count[0];
     endfunction
 
-    // A row offered while depth_ready is low cannot be taken, so its end mark and tag are
-    // inverted to toggle those link wires too. Coverage stays full.
-    function row_t virus_waiting_row(int tile, row_t head);
+    // Each half of a row inverts the even bits of its quads on one row and the odd bits on
+    // the next, lanes 0 to 3 one row ahead of lanes 4 to 7. Every quad changes on every row,
+    // and a beat-bus wire, which carries lanes l + 4 and l of consecutive rows in turn,
+    // changes on three beats of four instead of every second beat.
+    function logic [19:0] virus_flip(int count);
+      int next;
+      next = count + 1;
+      return (count[1] ? 20'h55555 : 20'h00000) | (next[1] ? 20'hAAAAA : 20'h00000);
+    endfunction
+
+    // A cycle without a virus row carries the inverse of the link's last cycle. Rows come
+    // every second cycle, the rate at which a tile issues full warps, so depth_ready stays
+    // high and the input register loads this row between two rows, which switches it and
+    // the scatter on every edge.
+    function row_t virus_inverse_row(int tile);
       row_t row;
-      row = head;
+      row.config_row = 0;
       row.end_mark = 0;
       row.tag = ~depth_tag[8*tile +: 8];
+      row.coverage = '1;
+      row.primitive_id = ~depth_primitive[160*tile +: 160];
+      row.position = ~depth_position[64*tile +: 64];
       return row;
     endfunction
 
     function void virus_row_check(int tile, row_t row);
       bit full;
+      bit alternate;
+      logic [19:0] mask;
+      logic [19:0] expected;
+      row_t last;
       full = row.coverage == '1 && row.end_mark && !row.config_row;
+      last = virus_last[tile];
       if (stream[tile] == STREAM_VIRUS) begin
         if (!full)
           fail($sformatf("virus row of tile %0d is not a fully covered end row", tile));
         if (model.tiles[tile].core_of(row.tag) != stream_core[tile])
           fail($sformatf("virus row of tile %0d: tag %02h leaves core %0d", tile, row.tag, stream_core[tile]));
-        if (virus_last_full[tile] && (row.primitive_id != ~virus_last[tile].primitive_id ||
-                                      row.position != ~virus_last[tile].position))
-          fail($sformatf("virus row of tile %0d is not the complement of the row before", tile));
+        mask = row.primitive_id[19:0] ^ last.primitive_id[19:0];
+        alternate = mask == 20'h55555 || mask == 20'hAAAAA;
+        for (int lane = 0; lane < LANES; lane++) begin
+          expected = lane < 4 ? mask : ~mask;
+          if ((row.primitive_id[20*lane +: 20] ^ last.primitive_id[20*lane +: 20]) != expected ||
+              (row.position[8*lane +: 8] ^ last.position[8*lane +: 8]) != expected[7:0])
+            alternate = 0;
+        end
+        if (virus_rows[tile] >= 1 && !alternate)
+          fail($sformatf("virus row of tile %0d does not invert alternate bits against the row before", tile));
+        if (virus_rows[tile] >= 2 && (row.primitive_id != ~virus_before[tile].primitive_id ||
+                                      row.position != ~virus_before[tile].position))
+          fail($sformatf("virus row of tile %0d is not the complement of the row two before", tile));
       end
+      virus_before[tile] = last;
       virus_last[tile] = row;
-      virus_last_full[tile] = full;
+      virus_rows[tile] = full ? virus_rows[tile] + 1 : 0;
     endfunction
 
     task virus_cycles(int count);
       repeat (count) begin
         step();
-        for (int tile = 0; tile < TILES; tile++)
+        for (int tile = 0; tile < TILES; tile++) begin
           if (accepted[tile] && live)
             virus_row_check(tile, row_next[tile]);
+          if (!ready_now[tile])
+            virus_not_ready[tile]++;
+        end
       end
     endtask
 
     task run_virus();
       int received;
-      int waiting[TILES];
+      int idle[TILES];
+      int not_ready[TILES];
       start_run(8);
 
       // masks of even weight keep a tag and its complement on one core
@@ -1142,7 +1192,7 @@ package pxd_bench_pkg;
       for (int tile = 0; tile < TILES; tile++) begin
         stream_core[tile] = tile;
         virus_tag[tile] = tag_for(tile, tile);
-        virus_last_full[tile] = 0;
+        virus_rows[tile] = 0;
         push_row(tile, make_row(virus_tag[tile], 1, 8'h0F), 0);
       end
       for (int tile = 0; tile < TILES; tile++)
@@ -1156,22 +1206,29 @@ package pxd_bench_pkg;
       received = 0;
       for (int core = 0; core < CORES; core++)
         received -= warps_received[core];
-      for (int tile = 0; tile < TILES; tile++)
-        waiting[tile] = -virus_waiting[tile];
+      for (int tile = 0; tile < TILES; tile++) begin
+        idle[tile] = -virus_idle[tile];
+        not_ready[tile] = -virus_not_ready[tile];
+      end
       $display("FIGURE virus_start_ns %0.3f", $realtime);
       virus_cycles(window_end - edge_count);
       $display("FIGURE virus_end_ns %0.3f", $realtime);
       for (int core = 0; core < CORES; core++)
         received += warps_received[core];
-      for (int tile = 0; tile < TILES; tile++)
-        waiting[tile] += virus_waiting[tile];
-      $display("virus: %0d warps in %0d edges, %0d rows offered while tile 0 was not ready", received,
-               window_end - window_start, waiting[0]);
+      for (int tile = 0; tile < TILES; tile++) begin
+        idle[tile] += virus_idle[tile];
+        not_ready[tile] += virus_not_ready[tile];
+      end
+      $display("virus: %0d warps in %0d edges, %0d inverse idle cycles on tile 0", received,
+               window_end - window_start, idle[0]);
       if (received < 8 * 450)
         fail("virus run fell below one warp every two cycles per tile");
-      for (int tile = 0; tile < TILES; tile++)
-        if (waiting[tile] < 450)
-          fail($sformatf("virus run offered tile %0d only %0d rows while it was not ready", tile, waiting[tile]));
+      for (int tile = 0; tile < TILES; tile++) begin
+        if (idle[tile] < 450)
+          fail($sformatf("virus run gave tile %0d only %0d inverse idle cycles", tile, idle[tile]));
+        if (not_ready[tile] > 0)
+          fail($sformatf("tile %0d held depth_ready low for %0d edges of the virus window", tile, not_ready[tile]));
+      end
       stop_streams();
       finish_run(400);
     endtask
