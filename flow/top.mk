@@ -85,12 +85,12 @@ $(TOP_STAMPS)/final.done: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.md5 | $
 	$(TOP_ORFS) do-gds
 	touch $@
 
-# The ECO starts again from the routed database each time. Its result takes
-# the place of the fill step's, and the final report and the GDS are made
-# again from it.
+# The ECO starts again from the routed database each time and extracts it
+# itself. It routes every signal net again, at twelve threads, since it runs
+# alone. Its result takes the place of the fill step's, and the final report
+# and the GDS are made again from it.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/final.done $(TOP_STAMPS)/eco.md5
-	$(TOP_ORFS) do-finish
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(TOP_ORFS) NUM_CORES=12 run RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(TOP_ORFS) do-6_report
 	$(TOP_ORFS) do-gds
 	touch $@

@@ -215,3 +215,48 @@ Overflow and DRC counts come from routing and are blank before it.
      - 0
      - 0
      - 3,168
+   * - ``virus_rows``
+     - both
+     - virus with alternating bit parities and a row every second cycle; compare_power passes at both levels (tile 1.076, top 1.075 before the ECO)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``tile_virus_rows``
+     - tile
+     - whole sign-off on the new virus, recorded; open on mutants and on VSS IR (0.53%)
+     - +12.4
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 2,342
+   * - ``top_eco``, first attempt
+     - top
+     - ECO routing only the changed nets: 3,341,007 violations after the router's first pass, then broken nets and a crash
+     -
+     -
+     -
+     - 0
+     - 3,341,007
+     -
+   * - ``top_eco``
+     - top
+     - ECO repaired on extracted parasitics, every net routed again, 0 violations after 9 iterations; own checks pass
+     - +18.5
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 3,245
+   * - ``top_eco_signoff``
+     - top
+     - whole sign-off after the ECO, recorded; open on slew (68 pins at SS) and levels
+     - +18.5
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 3,245

@@ -74,3 +74,10 @@ Top
 The routed database was copied at 02:18, and its whole sign-off and own checks were run beside the ECO (run ``top_pre_eco``, below).
 The end-to-end run therefore stops short of the top's ECO, views and sign-off, and ``make signoff`` has not yet passed from start to end.
 The first step of the ECO stage also repeats the final report that the previous stage has just made (about 10 minutes); that was not changed.
+
+Continued from the same build
+-----------------------------
+
+The next working session found the build folder intact and ran the remaining stages from it, with the committed files of that session (runs/top_eco.rst):
+``make top-eco`` (1 h 50 min, now routing every net again at 12 threads and no longer repeating the final report), ``make top-abstract``, the tile's whole sign-off on the new virus (run ``tile_virus_rows``), the top's whole sign-off (run ``top_eco_signoff``), flat timing, scan shift, the floorplan and SLVT checks, the per-instance IR, the top's power comparison and ``make handoff``.
+Every stage has thus run from committed files, but not as one ``make signoff``; on this machine the whole chain takes about 9 hours, more than one working session.

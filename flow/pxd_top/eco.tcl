@@ -1,11 +1,17 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+# The ECO starts from the routed database and extracts it itself, so that a
+# new ECO needs neither the final report nor its SPEF made again.
+read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_eco_routed.spef
+file delete $::env(DESIGN_NAME).totCap
 
 # extracted parasitics at both corners, around the SDC
-set spef $::env(RESULTS_DIR)/6_final.spef
+set spef $::env(RESULTS_DIR)/6_eco_routed.spef
 proc read_parasitics {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
@@ -59,8 +65,47 @@ remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*]
+
+# Design repair on extracted parasitics, with a model for what it inserts.
+# The repair keeps the extracted parasitics of the nets that it leaves alone
+# and estimates the nets that it makes or changes from placement. The routed
+# spine nets over their slew limit carry 1.8 to 2.1 times the capacitance
+# that the platform's wire model gives for their length (net16001: 51.6 fF
+# over 139.8 um, net18419: 47.7 fF over 146.6 um), because the router takes
+# them through every layer from M2 to M7 around the beat buses. With the
+# platform's model the repair left 66 pins over their limit; with twice its
+# resistance and capacitance it left 21, each on the driving end of a net that
+# it had split and that still carries the whole net's extracted load. So the
+# platform's signal wire values are read again at twice their size.
+set wire_scale 2.0
+rename set_wire_rc set_wire_rc_platform
+proc set_wire_rc {args} {
+  global wire_scale
+  foreach key {-resistance -capacitance} {
+    set index [lsearch -exact $args $key]
+    if {$index >= 0} {
+      lset args [expr {$index + 1}] [expr {[lindex $args [expr {$index + 1}]] * $wire_scale}]
+    }
+  }
+  set_wire_rc_platform {*}$args
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+rename set_wire_rc ""
+rename set_wire_rc_platform set_wire_rc
+estimate_parasitics -placement
+read_parasitics $spef
 repair_design -verbose
-repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# pins that the design repair leaves over their slew limit
+report_check_types -max_slew -violators
+# Extracted parasitics leave no routing estimate to guard against, so the
+# hold margin here is the ECO's own, 5 ps, smaller than the placement's 20 ps
+# (HOLD_SLACK_MARGIN), which would put delay cells on every endpoint that
+# routing brought below 20 ps.
+set eco_hold_margin 5
+# The new routing moves the slack of the worst paths by a few picoseconds, so
+# setup is repaired to 10 ps.
+set eco_setup_margin 10
+repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -verbose
 
 # hold left by the repair
 # repair_timing can leave a few hold endpoints (RSZ-0064), such as the scan
@@ -108,28 +153,57 @@ foreach inst $locked {
 check_placement -verbose
 timing_open "repaired, before routing"
 
-# incremental routing
+# the repaired and legalized database, before its routing
+write_db $::env(RESULTS_DIR)/6_eco_placed.odb
+
+# routing again
+# The detailed router reads the routed database's wires back, but at the top
+# it does not route around them: on a run that kept every wire but those of
+# the changed nets, its first pass reached 2.9 million violations and it
+# stopped on a broken net between a port and a tile pin (checkConnectivity,
+# depth_primitive[183]). So every signal net is routed again from the global
+# routes, as in the routing stage; the placement and the unchanged nets'
+# global routes are the routed database's.
 set after [net_pins]
 set touched 0
+set wires 0
 dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
     incr touched
   }
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr wires
+  }
 }
-utl::info FLW 433 "$touched nets to route again"
+utl::info FLW 433 "$touched nets changed; the wires of all $wires routed signal nets are removed"
 global_route -end_incremental
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # The router can stop on a pin that it finds no access point for
-# (DRT-1231), on a net next to the changed cells. The nets on that pin's cell
-# lose their wires as well, and routing starts again, at most four times.
+# (DRT-1231), on a net next to the changed cells. Each such pin's cell and its
+# neighbours in the row are written to the log. New or resized neighbours
+# within two sites of the cell get two sites of padding and are legalized
+# again with everything else locked, the nets on the pin's cell and on the
+# moved cells lose their wires, and routing starts again, at most four times.
+proc changed_cell {inst} {
+  global masters
+  set name [$inst getName]
+  expr {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]}
+}
+proc destroy_wires {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
   set output [utl::teeStringEnd]
   if {!$failed} {
     break
@@ -138,19 +212,53 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt == 4 || ![llength $pins]} {
     error $message
   }
+  global_route -start_incremental
+  set padded {}
   foreach {line name} $pins {
     set inst [$block findInst [string range $name 0 [string last / $name]-1]]
     if {$inst eq "NULL"} {
       error "no instance for the pin $name"
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    set box [$inst getBBox]
+    utl::info FLW 435 "no access point at $name ([[$inst getMaster] getName] at [$box xMin] [$box yMin] [$inst getOrient])"
+    foreach other [$block getInsts] {
+      set near [$other getBBox]
+      if {$other eq $inst || [$near yMin] != [$box yMin]
+          || [$near xMax] < [$box xMin] - 2 * $site || [$near xMin] > [$box xMax] + 2 * $site} {
+        continue
+      }
+      set changed [changed_cell $other]
+      utl::info FLW 436 "  neighbour [$other getName] ([[$other getMaster] getName] at [$near xMin] [$near yMin], [expr {$changed ? "new or resized" : "unchanged"}])"
+      if {$changed} {
+        lappend padded $other
       }
     }
-    utl::info FLW 435 "no access point at $name, the nets on [$inst getName] are routed again"
+    destroy_wires $inst
   }
+  if {[llength $padded]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $padded $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    foreach inst $padded {
+      dpl::set_padding_inst $inst 2 2
+    }
+    detailed_placement
+    foreach inst $padded {
+      dpl::set_padding_inst $inst 0 0
+    }
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    foreach inst $padded {
+      destroy_wires $inst
+    }
+    utl::info FLW 437 "[llength $padded] new or resized neighbours placed again with padding"
+  }
+  global_route -end_incremental
 }
 
 filler_placement $::env(FILL_CELLS)
