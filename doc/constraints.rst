@@ -210,6 +210,8 @@ Power grid
 
 The tile's grid has M1 and M2 rails on every row, pairs of M5 straps (120 nm wide, 72 nm apart, every 4.32 um, on M5 tracks), and M6 straps between the bands.
 Each gap between bands holds one VDD strap (track 20 of the period) and one VSS strap (track 100), each 288 nm wide and centred on its track, so VDD straps lie at 1.296 + 7.68k um and VSS straps at 6.416 + 7.68k um from the die's south edge.
+Two edge straps complete the pattern: a VSS strap on track 30 (1.936 um), between the first VDD strap and the first band, and a VDD strap on track 1290 (82.576 um), between the last band and the last VSS strap.
+Without them the rows along the south edge lie 4 to 5 um from the nearest VSS strap and those along the north edge as far from VDD, and under the virus those rows carried the tile's worst drop on each net.
 The M6 straps run across the core and are the tile's supply pins, on which the top lands its M7 straps.
 The 288 nm width is the one that the technology's wide M5 to M6 via rule covers, so each crossing takes a single full-width cut.
 
@@ -260,6 +262,7 @@ After the clock tree, the flow's own repair is skipped, and ``flow/pxd_tile/post
 The tree is built of ``BUFx12`` cells with the clock wires estimated on M5 (``set_wire_rc -clock -layer M5``), because the platform's default estimate spread one queue entry's flops over 31 ps.
 Hold is repaired 8 ps past zero, and the ``HB`` delay cells are allowed in that repair alone, for the input registers whose minimum input delay of 0 leaves about 21 ps to add.
 ``make tile-cts``, ``tile-route``, ``tile-final`` and ``tile-eco`` continue the flow, the last being the scripted repair of the routed database (flow/pxd_tile/eco.tcl).
+Global routing is offered 60% less of M2 and 45% less of M3 (``flow/pxd_tile/fastroute.tcl``), against the platform's 25% on every layer, because with the platform's values it left half of M3's capacity in use and a seventh of M4's, and the detailed router spent most of its time on M2 and M3, where the cells' pin access runs as well (runs/tile_route_layers.rst).
 
 The CI gate fails on a constraint that matches nothing, an unconstrained endpoint, a misplaced macro or a supply pin off its net, with each of the three SDC files.
 OpenSTA passes no clock edge through an ICG whose SE is held at 1, so with the ``shift`` SDC it reports every register behind a clock gate as unconstrained.

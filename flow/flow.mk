@@ -29,7 +29,7 @@ tile_digest = $(call digest,$(TILE_STAMPS)/$(1).md5,$(2))
 
 TILE_SETTINGS = $(TILE_CONFIG) constraints/pxd_tile.sdc
 $(eval $(call tile_digest,synth,$(TILE_SETTINGS) $(TILE_RTL)))
-$(eval $(call tile_digest,floorplan,$(TILE_SETTINGS) $(addprefix flow/pxd_tile/,pins.tcl floorplan.tcl pdn.tcl bands.tcl) flow/common/scan_swap.tcl))
+$(eval $(call tile_digest,floorplan,$(TILE_SETTINGS) $(addprefix flow/pxd_tile/,pins.tcl floorplan.tcl pdn.tcl bands.tcl fastroute.tcl) flow/common/scan_swap.tcl))
 $(eval $(call tile_digest,place,$(TILE_SETTINGS) $(addprefix flow/pxd_tile/,global_place.tcl detail_place.tcl) flow/common/scan_stitch.tcl))
 $(eval $(call tile_digest,cts,$(TILE_SETTINGS) $(addprefix flow/pxd_tile/,pre_cts.tcl post_cts.tcl) $(addprefix flow/common/,scan_stitch.tcl scan_reorder.tcl)))
 $(eval $(call tile_digest,route,$(TILE_SETTINGS) flow/pxd_tile/post_global_route.tcl))

@@ -260,3 +260,21 @@ Overflow and DRC counts come from routing and are blank before it.
      - 0
      - 0
      - 3,245
+   * - ``tile_edge_straps``
+     - tile
+     - IR estimate with an edge strap of the missing net at the south and north edges, on the routed tile of ``tile_virus_rows`` with its grid made again: VSS 0.247%, VDD 0.290% (0.53% and 0.475% without)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``tile_route_layers``
+     - tile
+     - two detailed-routing iterations from the clock-tree database, platform layer adjustment against M2 60% and M3 45%: 15% less CPU time, 658 violations against 1,094
+     -
+     -
+     -
+     - 0
+     - 658
+     -

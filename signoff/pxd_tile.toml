@@ -97,7 +97,8 @@ from_ns = "${power_run}_start_ns"
 to_ns = "${power_run}_end_ns"
 # The tile is fed where the top's M7 straps cross its M6 supply pins: VDD
 # straps 1.852 + 9.088k um and VSS straps 6.396 + 9.088k um from the tile's
-# west edge (flow/pxd_top/pdn.tcl), on the centre line of each M6 strap.
+# west edge (flow/pxd_top/pdn.tcl), on the centre line of each M6 strap,
+# the edge straps at 1.936 um (VSS) and 82.576 um (VDD) included.
 sources.VDD = [
   ["M6", 1.852, 1.296], ["M6", 10.940, 1.296], ["M6", 20.028, 1.296], ["M6", 29.116, 1.296], ["M6", 38.204, 1.296], ["M6", 47.292, 1.296],
   ["M6", 1.852, 8.976], ["M6", 10.940, 8.976], ["M6", 20.028, 8.976], ["M6", 29.116, 8.976], ["M6", 38.204, 8.976], ["M6", 47.292, 8.976],
@@ -110,8 +111,10 @@ sources.VDD = [
   ["M6", 1.852, 62.736], ["M6", 10.940, 62.736], ["M6", 20.028, 62.736], ["M6", 29.116, 62.736], ["M6", 38.204, 62.736], ["M6", 47.292, 62.736],
   ["M6", 1.852, 70.416], ["M6", 10.940, 70.416], ["M6", 20.028, 70.416], ["M6", 29.116, 70.416], ["M6", 38.204, 70.416], ["M6", 47.292, 70.416],
   ["M6", 1.852, 78.096], ["M6", 10.940, 78.096], ["M6", 20.028, 78.096], ["M6", 29.116, 78.096], ["M6", 38.204, 78.096], ["M6", 47.292, 78.096],
+  ["M6", 1.852, 82.576], ["M6", 10.940, 82.576], ["M6", 20.028, 82.576], ["M6", 29.116, 82.576], ["M6", 38.204, 82.576], ["M6", 47.292, 82.576],
 ]
 sources.VSS = [
+  ["M6", 6.396, 1.936], ["M6", 15.484, 1.936], ["M6", 24.572, 1.936], ["M6", 33.660, 1.936], ["M6", 42.748, 1.936], ["M6", 51.836, 1.936],
   ["M6", 6.396, 6.416], ["M6", 15.484, 6.416], ["M6", 24.572, 6.416], ["M6", 33.660, 6.416], ["M6", 42.748, 6.416], ["M6", 51.836, 6.416],
   ["M6", 6.396, 14.096], ["M6", 15.484, 14.096], ["M6", 24.572, 14.096], ["M6", 33.660, 14.096], ["M6", 42.748, 14.096], ["M6", 51.836, 14.096],
   ["M6", 6.396, 21.776], ["M6", 15.484, 21.776], ["M6", 24.572, 21.776], ["M6", 33.660, 21.776], ["M6", 42.748, 21.776], ["M6", 51.836, 21.776],

@@ -62,4 +62,5 @@ export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
 export TILE_SDC = $(SDC_FILE)
 
 # routing
+export FASTROUTE_TCL = $(TILE_FLOW)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/post_global_route.tcl

@@ -27,6 +27,17 @@ add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.0 -snap_to_grid
 add_pdn_stripe -grid tile -layer M6 -width $m6_width -pitch $band_pitch -offset $vdd_offset -nets VDD
 add_pdn_stripe -grid tile -layer M6 -width $m6_width -pitch $band_pitch -offset $vss_offset -nets VSS
+
+# edge straps
+# The periodic straps leave the rows along the south edge 4 to 5 um from the
+# nearest VSS strap and those along the north edge as far from VDD, and under
+# the virus those rows had the tile's worst drop on each net. Each edge gets
+# one strap of the missing net, 10 tracks from the last strap of the other.
+set last_vss_track [expr {$vss_track + $::env(BAND_PERIOD_TRACKS) * ((([llength $m6_tracks] - 1) - $vss_track) / $::env(BAND_PERIOD_TRACKS))}]
+set south_vss_offset [expr {double([lindex $m6_tracks [expr {$vdd_track + 10}]] - [$core yMin]) / $dbu}]
+set north_vdd_offset [expr {double([lindex $m6_tracks [expr {$last_vss_track - 10}]] - [$core yMin]) / $dbu}]
+add_pdn_stripe -grid tile -layer M6 -width $m6_width -pitch $band_pitch -offset $south_vss_offset -nets VSS -number_of_straps 1
+add_pdn_stripe -grid tile -layer M6 -width $m6_width -pitch $band_pitch -offset $north_vdd_offset -nets VDD -number_of_straps 1
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}
