@@ -278,3 +278,21 @@ Overflow and DRC counts come from routing and are blank before it.
      - 0
      - 658
      -
+   * - ``top_eco_margin``
+     - top
+     - ECO repaired to 20% under the slew limit: 2,439 buffers, incremental global routing of the spine not finished after 65 min, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``top_eco_sized``
+     - top
+     - ECO sizing drivers up, then repairing to 20% under the slew limit: 939 buffers, 910,282 um of wire, 825 slew pins; not kept
+     - -945.6
+     - -125,234.9
+     -
+     - 0
+     - 0
+     -

@@ -173,3 +173,76 @@ Own checks on the same database
 
 The whole-design setup path of flat timing at SS lies inside u_tile_5, to its skid clock gate's enable (+14.2 ps); the tile's own sign-off times it within its views.
 ``make top-abstract`` wrote the top's LEF and Liberty for each corner, and ``make handoff`` collected both levels' views in build/handoff.
+
+Further rounds: repair with a slew margin (runs ``top_eco_margin`` and ``top_eco_sized``)
+----------------------------------------------------------------------------------------
+
+The 68 pins left at SS after the full reroute were all on nets that the repair had left alone.
+Reading the routed database before the ECO (its own extraction) and the final database after it (sign-off's extraction at SS), the slew at every load pin above 150 ps was compared on the nets that kept their pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins above 200 ps before
+     - Change of slew at the 1st / 10th / 50th / 90th / 99th / 99.9th percentile
+     - Largest
+   * - 7,868
+     - 0.827 / 0.929 / 0.997 / 1.061 / 1.137 / 1.205
+     - 1.402 (one pin, 214 to 300 ps)
+
+All 68 pins over 320 ps after the reroute had been between 268 and 320 ps before it, moved up by the reroute by 2% to 23% (for example ``g_core[0].u_egress/_1523_/A2``, 290.6 to 358.0 ps, and ``place17366/A``, 307.2 to 364.5 ps).
+A repair to 20% under the 320 ps limit (256 ps) should therefore leave none after a reroute, but it takes in 1,057 nets (2,310 pins) instead of 237.
+
+``top_eco_margin``: the ECO of run ``top_eco`` with ``repair_design -slew_margin 20``.
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 1057 slew violations.
+   [INFO RSZ-0038] Inserted 2439 buffers in 1057 nets.
+   [INFO RSZ-0040] Inserted 28 buffers.
+   [INFO RSZ-0051] Resized 299 instances: 164 up, 1 up match, 0 down, 134 VT
+   [INFO FLW-0433] 3557 nets changed; the wires of all 30421 routed signal nets are removed
+
+Incremental global routing (``global_route -end_incremental``) then ran single-threaded for 65 minutes, in FastRoute's maze routing under ``GlobalRouter::updateDirtyRoutes`` (read with gdb twice, 14 minutes apart), without finishing, and the run was stopped.
+The spine had already needed 18 extra iterations to remove overflow in the routing stage's global routing (22 min 50 s).
+
+``top_eco_sized``: most of the 1,057 nets are driven by small repair buffers, so the ECO first sized up each buffer or inverter that drove a net over 256 ps within its own family and threshold voltage, and only then repaired the rest to the same margin:
+
+.. code-block:: text
+
+   [INFO FLW-0438] 710 buffers and inverters sized up in 1332 steps for nets over 256 ps
+   [INFO RSZ-0034] Found 423 slew violations.
+   [INFO RSZ-0038] Inserted 939 buffers in 423 nets.
+   [INFO RSZ-0040] Inserted 6 buffers.
+   [INFO FLW-0431] repaired, before routing: setup 13.3 ps, hold 6.5 ps, 0 hold endpoints below zero, 2 slew and 0 capacitance violations
+   [INFO FLW-0433] 2094 nets changed; the wires of all 30426 routed signal nets are removed
+
+Global routing finished this time, and detailed routing took 1 h 21 min (29,557 to 0 violations in 8 iterations, 31.1 GB at its peak).
+The result was far worse than run ``top_eco``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flow's final report
+     - ``top_eco``
+     - ``top_eco_sized``
+   * - wire
+     - 801,883 um
+     - 910,282 um
+   * - setup WNS / TNS at SS
+     - met / 0
+     - -945.6 ps / -125,234.9 ps (465 endpoints)
+   * - pins over the slew limit
+     - 68
+     - 825
+   * - pins over the capacitance limit
+     - 0
+     - 9
+
+The worst path runs from ``u_tile_1/xbar_last`` along a beat-bus repeater chain to ``g_core[7].u_egress``: net17274, from ``place17275`` at x = 222.6 um to ``place17274`` at x = 325.2 um, carries 99.6 fF and reaches 1,579 ps of slew, about three times the capacitance of its 103 um span, and net17275 before it reaches 1,070 ps.
+The spine's global routing had no room for the new and larger cells, and the detailed router followed guides that took such nets far around.
+The result was not kept: the ECO script went back to the version of run ``top_eco``, and its results were restored.
+The top's whole sign-off run again on them (``signoff run signoff/pxd_top.toml -j 6``, 50 minutes) gave the same verdict, SIGNOFF OPEN with 28 checks passed, open on electrical (68, 4 and 2 slew pins at SS, TT and FF) and levels, and its ``record`` check found every main figure within 2% of runs/signoff.csv.
+
+With these three rounds (``top_eco``, ``top_eco_margin``, ``top_eco_sized``) the slew limit at the top is left pending with the best figure, 68 pins at SS from run ``top_eco``.
+What limits it is the spine's routing capacity: any repair that adds or enlarges cells in the spine either stops global routing from converging or sends the router around, and a lasting fix needs a top floorplan with more room over the spine, which means a new top build.
