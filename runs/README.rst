@@ -296,3 +296,12 @@ Overflow and DRC counts come from routing and are blank before it.
      - 0
      - 0
      -
+   * - ``tile_grid_signoff``
+     - tile
+     - rebuilt from 5f79f8c with the edge straps and the new routing layers (41 min of detailed routing, nothing for the ECO), whole sign-off recorded; open only on mutants; IR 0.314% VDD, 0.259% VSS
+     - +33.1
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 2,342

@@ -62,6 +62,44 @@ Signal wires were left in place, so the new straps overlap some of them; the dro
      - 2.03 mV (0.290%), at (30.02, 3.51)
 
 This is an estimate on the old placement and routing.
-The tile was not rebuilt with the new grid in this pass, so the sign-off figure, the new straps' effect on routing and timing, and the top's IR with the new tile pins are not measured.
-The pending row for the tile's VSS drop stays until the rebuilt tile's whole sign-off.
 The tile flow through placement with the new grid passes the tile's floorplan check (``make tile-place tile-check``).
+
+Rebuild and sign-off (run ``tile_grid_signoff``)
+-------------------------------------------------
+
+The tile was then rebuilt from commit 5f79f8c, which also changes its global routing (runs/tile_route_layers.rst), in a clean build folder of its own (``make tile-final tile-eco`` at the flow's 8 threads), and its whole sign-off was run there with ``--record`` and without the pending row for the VSS drop:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 660 s
+         note: static, with ideal supplies: VDD at the 72 points of power.sources; VSS at the 72 points of power.sources
+   OPEN  mutants      1 of 2 items passed, 827 s
+   SIGNOFF OPEN pxd_tile (not signed off): 24 passed; open: mutants; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tile_virus_rows``
+     - ``tile_grid_signoff``
+   * - VSS worst drop
+     - 3.71 mV (0.53%)
+     - 1.81 mV (0.259%), at ``clkbuf_leaf_9_u_row_input.input_clk`` (37.85, 4.86)
+   * - VDD worst drop
+     - 3.32 mV (0.475%)
+     - 2.20 mV (0.314%), at ``_14644_`` (36.15, 5.13)
+   * - virus power
+     - 7.891 mW
+     - 7.841 mW
+   * - setup, hold (worst over modes and corners)
+     - +12.4 ps, +7.2 ps
+     - +33.1 ps, +5.7 ps
+   * - wire
+     - 88,086 um
+     - 88,210 um
+
+The pending row for the tile's VSS drop was removed, and the new figures are in runs/signoff.csv.
+``lock`` reads not applicable here because the build folder lay outside the checkout's usual place; the limits files are those of the checkout.
+``scripts/compare_power.py pxd_tile --cores 6`` on the rebuilt tile passes: 7.841 mW under the virus against 7.312 mW under the workload (1.072); as before, the clock (0.901) and the scatter's registers (0.589) draw less under the virus, and only the totals are judged.
+Not run on the rebuilt tile: its abstract (``make tile-abstract``), the per-instance IR (``make tile-instance-ir``) and the scan shift.
+The top and the flat timing were not rebuilt on it, so their recorded figures rest on the tile of ``tile_virus_rows``.

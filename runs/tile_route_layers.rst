@@ -42,4 +42,27 @@ The flow's repair after global routing was left out of both, and clock nets were
 
 The two iterations took 15% less CPU time and left 40% fewer violations, with less wire and fewer vias.
 ``flow/pxd_tile/fastroute.tcl`` now sets these adjustments for the tile.
-The trial stopped after two iterations, so the full routing time, its timing and its DRC result with the new adjustment are not measured; they come with the tile's next build.
+
+Rebuild
+-------
+
+The tile's rebuild from commit 5f79f8c (with the edge straps of runs/tile_edge_straps.rst, run ``tile_grid_signoff``), at the flow's 8 threads, while the top's sign-off and a landing-check run shared the machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed routing
+     - ``full_signoff``
+     - ``tile_grid_signoff``
+   * - violations after each iteration
+     - 5,964, 841, 669, 35, 1, 1, 0
+     - 4,889, 492, 422, 10, 0
+   * - CPU time, elapsed
+     - 6 h 17 min, 58 min
+     - 4 h 04 min, 41 min
+   * - wire, vias
+     - 88,062 um, 165,943
+     - 88,210 um, 158,672
+
+The routed tile met timing with nothing for the ECO to repair (``FLW-0962 nothing to repair``), and the flow's report gives +33.15 ps of setup slack against +12.37 ps on the earlier build.
+The whole tile, from synthesis to GDS, took 64 minutes.
