@@ -101,5 +101,7 @@ The tile was then rebuilt from commit 5f79f8c, which also changes its global rou
 The pending row for the tile's VSS drop was removed, and the new figures are in runs/signoff.csv.
 ``lock`` reads not applicable here because the build folder lay outside the checkout's usual place; the limits files are those of the checkout.
 ``scripts/compare_power.py pxd_tile --cores 6`` on the rebuilt tile passes: 7.841 mW under the virus against 7.312 mW under the workload (1.072); as before, the clock (0.901) and the scatter's registers (0.589) draw less under the virus, and only the totals are judged.
-Not run on the rebuilt tile: its abstract (``make tile-abstract``), the per-instance IR (``make tile-instance-ir``) and the scan shift.
+``make tile-instance-ir`` on the rebuilt tile passes on all eight instances, each with its own virus activity: 7.836 to 7.841 mW, worst drop 0.314% VDD and 0.259% VSS, the same cells on every instance.
+``make tile-scan-check`` passes: 4 chains of 808 and 809 flops, 3,498 bits.
+The tile's abstract (``make tile-abstract``) was not written from the rebuilt tile.
 The top and the flat timing were not rebuilt on it, so their recorded figures rest on the tile of ``tile_virus_rows``.

@@ -26,7 +26,7 @@ The picture is made by scripts/layout_picture.tcl from the top's final database 
 | Tile outline | portrait near 1:1.6 | core 51.678 x 82.62 um, 1.599 | `tile_place_2` |
 | Channels between tiles | at most 12 um | 7.986 um (scripts/check_top_floorplan.tcl on the final top) | `top_eco` |
 | Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile's `routing` check passes, 440 of 1,320 M6 tracks kept free in 11 bands; top's `routing` check passes and no signal wire lies above M7 | `tile_virus_rows`, `top_eco_signoff` |
-| Static IR at the virus current | 2.4% per rail (0.5% tile, 1.9% top) | tile 0.314% VDD and 0.259% VSS at the M7 landing points, edge straps included (0.475% and 0.53% before them, the same on every instance at 7.884 to 7.891 mW each); top 1.12% VDD and 1.08% VSS fed at the bumps, on the earlier tile | `tile_grid_signoff`, `tile_virus_rows`, `top_eco` |
+| Static IR at the virus current | 2.4% per rail (0.5% tile, 1.9% top) | tile 0.314% VDD and 0.259% VSS at the M7 landing points, edge straps included, the same on every instance at 7.836 to 7.841 mW each (0.475% and 0.53% before them); top 1.12% VDD and 1.08% VSS fed at the bumps, on the earlier tile | `tile_grid_signoff`, `tile_virus_rows`, `top_eco` |
 | Virus power against the workload | at least equal | tile 7.841 against 7.312 mW (1.072) on the rebuilt tile (7.891 against 7.337 before); top 100.519 against 93.476 mW (1.075), each tile counted at 7.891 mW in both | `tile_grid_signoff`, `top_eco` |
 | Latency without contention | at most 10 cycles | 9 (7 for an isolated warp) | bench `test=latency`, top `goals` |
 | Throughput | 32 quads a cycle | 32.0000 | bench `test=workload`, top `goals` |
@@ -71,7 +71,7 @@ Every check that does not pass yet stands in `signoff/pending` with its figure.
 The tile's mutants reach 23 of 30 against a bar of 26: the survivors sit in tag-buffer bookkeeping and the scatter's full-buffer term, which no port can show, because at most 14 of its 16 entries are ever live (review finding T1, runs/mutants.rst). The tile bench (tb/pxd_tile_tb.sv) now catches the `xbar_valid` mutant that the top's bench could not see.
 Because the tile's whole run says OPEN, the top's `levels` check cannot pass.
 The top's scripted ECO (flow/pxd_top/eco.tcl, runs/top_eco.rst) repairs the routed database on its extracted parasitics and then routes every signal net again, because the detailed router, given the routed top with only the changed nets unrouted, reached 3.3 million violations and crashed. After it the top meets setup (+18.45 ps, was -6.9 ps) and hold, but the new routing leaves 68 pins over the 320 ps slew limit at SS (4 at TT, 2 at FF; 392, 71 and 43 before), each of them between 268 and 320 ps before the reroute. Two further rounds repaired to 20% under the limit: with buffers alone (2,439 of them) the spine's global routing did not finish in 65 minutes, and with drivers sized up first (939 buffers) the router took 13% more wire around the spine and the top ended at -945.6 ps and 825 slew pins, so that result was not kept. The spine has no routing room for more or larger cells; the slew row stays pending with its best figure until a top floorplan gives the spine more room.
-The power virus now alternates bit parities row to row and offers a row every second cycle (runs/virus_power.rst), so it draws more than the workload at both levels. At 7.891 mW the tile's VSS drop was 0.53% against its 0.5% share, by the south edge where the row input register now loads on every edge, 4 to 5 um from the nearest VSS strap. With a VSS strap added by the south edge and a VDD strap by the north edge, the rebuilt tile reads 0.259% and 0.314% (runs/tile_edge_straps.rst), and the pending row was removed. The top, its flat timing, the per-instance IR and the hand-off views have not yet been rebuilt on that tile; the next `make signoff` does so.
+The power virus now alternates bit parities row to row and offers a row every second cycle (runs/virus_power.rst), so it draws more than the workload at both levels. At 7.891 mW the tile's VSS drop was 0.53% against its 0.5% share, by the south edge where the row input register now loads on every edge, 4 to 5 um from the nearest VSS strap. With a VSS strap added by the south edge and a VDD strap by the north edge, the rebuilt tile reads 0.259% and 0.314% (runs/tile_edge_straps.rst), and the pending row was removed. The per-instance IR passes on it for all eight instances. The top, its flat timing and the hand-off views have not yet been rebuilt on that tile; the next `make signoff` does so.
 `make signoff` from a clean checkout takes longer than one working session on this machine (the tile now about 1 hour 5 minutes, run `tile_grid_signoff`, against 2 hours before; the top 3.3 hours to its routed database, 1 h 50 min for its ECO, an hour for the sign-off), so the end-to-end run (runs/full_signoff.rst) stopped at the top's ECO, and the ECO, views, sign-off, own checks and `make handoff` were run from its build in the next session.
 
 Own checks that stand in for items `signoff` does not measure: scripts/check_floorplan.tcl and scripts/check_top_floorplan.tcl (floorplan, bands, pins, layers, chains), scripts/xcheck.sh (no unknown output after reset), scripts/check_vt_share.tcl (SLVT share), scripts/scan_shift.py (scan shift through every chain), scripts/compare_power.py (virus against workload) and scripts/flat_timing.tcl (flat timing across the levels).
