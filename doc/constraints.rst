@@ -47,7 +47,8 @@ Port budgets
 
 Every port delay counts from the mean clock arrival at the tile's registers (``at_mean_arrival clk``).
 Budgets are the same absolute delays in both modes, since they are set by the top's wires and registers, not by the period.
-They are derived from the top's floorplan: a row of eight tiles 8 um apart, a spine 38 um deep above them with the request mirrors, arbiters and reset register in its middle and an egress above each tile, and repeated wires at about 0.65 ps/um at SS.
+They were derived from the top's first floorplan: a row of eight tiles 8 um apart, a spine 38 um deep above them with the request mirrors, arbiters and reset register in its middle and an egress above each tile, and repeated wires at about 0.65 ps/um at SS.
+The spine is now 48 um deep (Floorplan below), which moves the egresses 10.26 um further from the tiles and leaves the request, grant, ring and reset routes as they were.
 The other level's register is a ``DFFHQNx1`` with a port buffer, which gives about 105 ps from clock to output (70 ps and 35 ps) and about 60 ps of setup (27 ps and 35 ps).
 
 .. list-table::
@@ -134,6 +135,8 @@ The other level's register is a ``DFFHQNx1`` with a port buffer, which gives abo
 
 Minimum input delays from registers are the fastest clock-to-output at FF (about 36 ps), rounded down, and those from top ports and ties are 0.
 The beat path is the longest: the tile keeps 1000 - 460 - 30 = 510 ps for its output register and pin, which needs about 110 ps.
+With the 48 um spine its route is about 540 um, and the same sum gives 351 + 50 + 60 = 461 ps, 1 ps over the tile's frozen 460 ps.
+The tile's 400 ps of unused time covers it, and the top's sign-off and the flat timing run, which time this path on the built layout, decide it.
 
 Outline
 ~~~~~~~
@@ -431,7 +434,7 @@ Exceptions
 Floorplan
 ~~~~~~~~~
 
-The die is 501.12 x 129.87 um and is sized from the tile abstract, so it changes with the tile's outline.
+The die is 501.12 x 140.13 um. Its width is sized from the tile abstract, and its height from the tile and the spine's depth.
 The eight tiles stand in one row, in tile order from west to east and all in R0, on a pitch of 61.824 um, which leaves channels of 7.986 um between 53.838 um tiles.
 Every tile origin lies on a 0.192 um grid, the common multiple of the M4, M5 and M6 track pitches, so that the tiles' pins and M6 bands fall on the top's tracks.
 The row is centred, with margins of about 7.3 um at the west and east edges.
@@ -452,10 +455,11 @@ The row is centred, with margins of about 7.3 um at the west and east edges.
      - 84.48 um
      - the eight tiles, with the channels between them
    * - spine
-     - 38.09 um of rows
+     - 48.35 um of rows
      - egresses, arbitration block, ring stages and beat-bus repeaters
 
-The spine's depth is set by the beat buses rather than by its cells, which fill about 11% of its rows.
+The spine's depth is set by the beat buses rather than by its cells, which fill about 9% of its rows.
+At 38.09 um the top's global routing needed 18 extra iterations to clear its overflow, most of it in the lower spine above the arbitration region and the end tiles, and the ECO could not route the buffers that its slew repair asked for; at 48.35 um it needed 5 (runs/top_spine_depth.rst).
 At every point along the row the eight buses carry 8 x 142 wires east and west, on M4 and M6 in the spine and on the tiles' M6 bands.
 Each egress is kept in a region above its core's tile, 16 um deep along the north edge, next to its link pins.
 The request mirrors, core arbiters, spine ring node and reset synchronizer are kept in a region in the middle of the spine, 14 um deep along its south side, whose width is set so that its cells fill 35% of it.
@@ -504,6 +508,8 @@ M8 runs east to west and M9 north to south, each as 1.5 um straps with 1 um gaps
 They carry no signals, and 1.5 um is the widest strap that fits the 1 um spacing that the rules ask between wide wires on that pitch.
 The bumps form a 50 um array centred on the die (10 x 3), with VDD and VSS alternating along both rows and columns.
 Each bump column has a VDD strap 1.25 um west of its centre and a VSS strap 1.25 um east of it, so that every bump, of either net, has three straps of its own net under its 16 um pad.
+The top's sign-off feeds its IR run at three points along each of those straps under each bump, as ``make top-power-sources`` writes them from the floorplan, and signoff/pxd_top.toml holds a copy.
+``make top-sources-check`` (scripts/check_power_sources.py) fails when the copy differs from the floorplan's points in any point; it failed on the copy made for the 38 um spine once the die grew (runs/top_spine_depth.rst).
 Vias from M6 to M7 are drawn at a cut pitch of 0.078 um and from M8 to M9 at 0.114 um, to meet the cut spacing rules.
 
 Checks
@@ -521,7 +527,7 @@ Checks
    * - tile row
      - in line, 4 to 7 um above the south edge, channels above 0 and at most 12 um, margins at most 12 um
    * - spine
-     - 36 to 40 um between the tiles' north edge and the core's
+     - 46 to 50 um between the tiles' north edge and the core's
    * - M6 bands
      - at least 30% of the tile abstract's height free of M6 obstruction
    * - pins

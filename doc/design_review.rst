@@ -4,6 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it, working from the requirements and the plan alone.
 Findings R1 to R10 come from that review.
 Findings S1 to S5 come from a second reading of the plan, T1 was found while the specification was written, and P1 in the first power comparison.
+Findings F1 to F5 come from a review of the change to a 48 um spine, made from the requirements, the plan and the run records alone, before the top was rebuilt on it.
 Each row gives the failing case, its severity, the fix taken into the specification (doc/interface.rst and doc/plan.rst), and the test or run that covers it.
 A bench run is named by its plusargs in designs/pxd_top.json.
 
@@ -101,3 +102,28 @@ A bench run is named by its plusargs in designs/pxd_top.json.
      - medium
      - The virus makes up the total elsewhere within its definition: tags over all eight bits under hash masks with an even bit count, tags complemented six rows apart so that every queue write changes the entry, rows offered every second cycle with the inverse of the link's last cycle in between, which the input register loads, and bit parities alternated row to row so that the beat buses across the spine switch more than under the workload. The routed tile draws 7.891 against 7.337 mW (1.076) and the top 95.184 against 88.409 mW (1.077) (run ``virus_rows``). The tile's clock and the scatter's registers still draw less than under the workload (0.900 and 0.591), so the scatter's drop is analysed below the workload's local current.
      - scripts/compare_power.py, runs/virus_power.rst
+   * - F1
+     - The bump array is centred on the die, so at 140.13 um its rows move 5.13 um north, while signoff/pxd_top.toml still listed the IR source points of the 129.87 um die. They lie on the same full-height M9 straps, so the IR run would accept them and judge a bump map that the layout does not have.
+     - high
+     - The points were written again from the new floorplan, and ``make top-sources-check`` (scripts/check_power_sources.py), a step of ``make signoff``, fails when the copy differs from the floorplan's points.
+     - ``make top-sources-check`` (failed on the old copy, 135 of 135 points of each net off their bumps), and the ``ir`` item of the top's sign-off
+   * - F2
+     - The top's floorplan check held the spine to 36 to 40 um, so a correct build at 49.35 um would fail it, and the documents and the freeze table still gave the old outline.
+     - medium
+     - The check holds the spine to 46 to 50 um. doc/plan.rst and doc/constraints.rst give the new die, and the freeze table records the change and its reason.
+     - ``make top-check`` on the rebuilt top
+   * - F3
+     - The change was argued from die-wide layer usage, which does not locate the overflow, and a change that keeps the die was not compared: the arbitration region at 7 x 160 um instead of 14 x 80 um widens the gap to the egresses over the middle of the row without growing the die.
+     - medium
+     - Both were built to global routing on the same tile views, beside the 38 um spine: 17 extra iterations on the 38 um spine, 16 with the flatter arbitration region, 5 with the 48 um spine. At the fifth extra iteration the flatter region cut the overflowed gcells over the middle of the row (x 200 to 300 um) from 219 to 45, but those toward the ends of the row (x below 150 um or above 350 um) stayed, 130 against 120, and global routing still needed 16 extra iterations, so the taller spine was kept.
+     - runs/top_spine_depth.rst (runs ``top_spine_38``, ``top_arbiter_flat``, ``top_spine_48``)
+   * - F4
+     - The block's outline grows by 10.26 um and every bump row moves 5.13 um against the tile row, which changes what the chip's floorplan and the package's bump plan receive.
+     - medium
+     - The hand-off views are written again from the rebuilt top, and the README gives the outline and the bump rows.
+     - ``make top-abstract`` and ``make handoff`` on the rebuilt top
+   * - F5
+     - The farthest beat route grows from about 530 to 540 um, and the plan's sum for it becomes 351 + 50 + 60 = 461 ps, 1 ps over the 460 ps frozen in the tile's constraints.
+     - low
+     - The derivation is restated in doc/constraints.rst. The tile keeps 510 ps for about 110 ps needed, and the built layout's timing decides the path.
+     - The setup items of the top's sign-off, and ``make top-flat-timing`` (paths across the tile boundary)

@@ -130,9 +130,10 @@ At 52% utilization the core is 51.678 x 82.62 um (height over width 1.599), in a
 Rows enter on the south edge (pins on M5), flow north through the row register, the scatter and the warp queue, and leave on the north edge (M5), where the clock pin sits at the centre.
 The ring enters on the west edge and leaves on the east (M4).
 
-The top's die is 501.12 x 129.87 um, set by the tile.
+The top's die is 501.12 x 140.13 um: its width is set by the tile row and its height by the tile and the spine.
 The eight tiles stand in one row along the south edge on a pitch of 61.824 um, so the channels are 7.986 um wide, above a strip of 15 rows (4.05 um) for the depth-link port buffers.
-The spine is 38.09 um deep along the north edge, with an egress region above each tile and the arbitration region, which holds the request mirrors, the core arbiters and the reset synchronizer, in the middle.
+The spine is 48.35 um deep along the north edge, with an egress region above each tile and the arbitration region, which holds the request mirrors, the core arbiters and the reset synchronizer, in the middle.
+Its depth is set by the beat buses' horizontal tracks, not by its cells: at 38.09 um the top's global routing needed 18 extra iterations to clear overflow, most of it in the lower spine over the arbitration region and the end tiles, and the ECO could not route the buffers that slew repair needed there (runs/top_eco.rst, runs/top_spine_depth.rst).
 The ring stages stand halfway between the spine node and the tiles at the ends of the row.
 The beat buses (8 x 142 wires) run along the row on M4 and M6 in the spine and on M6 over the tiles, in horizontal bands that hold a third of the tile's M6 tracks (440 of 1,320).
 The derivations of the outline, the pins, the bands and the port budgets are in doc/constraints.rst.
@@ -143,7 +144,8 @@ RTL freeze
 The RTL is frozen at commit 949be41, the last change to rtl/, which removed assertions that fired before reset in gate-level simulation.
 The first full pass through both levels called for no further RTL change: the tile's whole sign-off run found none, and the top's open items lie in layout and in the testbench.
 From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and it reopens the layout of every level that contains it.
-The freeze fixes these outlines:
+The freeze fixed these outlines.
+The top's was changed once after it, from 501.12 x 129.87 um (65,080.5 um2, core 500.04 x 128.79 um), to give the spine 10.26 um more depth for its routing (runs/top_spine_depth.rst); the tile's outline is unchanged:
 
 .. list-table::
    :header-rows: 1
@@ -159,10 +161,10 @@ The freeze fixes these outlines:
      - 51.678 x 82.62
      - 4,269.6
    * - ``pxd_top``
-     - 501.12 x 129.87
-     - 65,080.5
-     - 500.04 x 128.79
-     - 64,400.2
+     - 501.12 x 140.13
+     - 70,221.9
+     - 500.04 x 139.05
+     - 69,530.6
 
 Clock tree
 ----------

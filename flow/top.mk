@@ -35,7 +35,7 @@ $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_GDS):
 	@echo "missing tile view $@ (make tile-eco and tile-abstract write it)" >&2
 	@exit 1
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-timing top-flat-timing top-report top-check top-power-sources top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-timing top-flat-timing top-report top-check top-power-sources top-sources-check top-clean
 
 # Each stage restarts when the content of its inputs changes, the tile's
 # views included, by the digest rule in flow/flow.mk.
@@ -137,6 +137,10 @@ top-power-sources: top-floorplan
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/pxd_top/power_sources.tcl \
 	  RUN_LOG_NAME_STEM=power_sources SOURCES_DB=$(TOP_RESULTS)/2_floorplan.odb \
 	  SOURCES_FILE=$(TOP_BUILD)/power_sources.toml
+
+# the sign-off configuration's IR source points against the floorplan's bumps
+top-sources-check: top-power-sources
+	python3 $(TOP_ROOT)/scripts/check_power_sources.py $(TOP_ROOT)/signoff/pxd_top.toml $(TOP_BUILD)/power_sources.toml
 
 top-clean:
 	rm -rf $(TOP_BUILD)

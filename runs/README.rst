@@ -305,3 +305,30 @@ Overflow and DRC counts come from routing and are blank before it.
      - 0
      - 0
      - 2,342
+   * - ``top_spine_38``
+     - top
+     - rebuilt on the tile of ``tile_grid_signoff`` with the 38 um spine: 17 extra global-routing iterations; stopped in hold repair before detailed routing
+     -
+     -
+     -
+     - 0
+     -
+     -
+   * - ``top_arbiter_flat``
+     - top
+     - as ``top_spine_38`` with the arbitration region 7 x 160 um: 16 extra global-routing iterations; stopped at the start of detailed routing
+     - +3.9
+     - 0
+     - +20.0
+     - 0
+     -
+     -
+   * - ``top_spine_48``
+     - top
+     - as ``top_spine_38`` with the 48 um spine: 5 extra global-routing iterations, 96 s
+     - +0.6
+     - 0
+     - +19.8
+     - 0
+     -
+     -

@@ -1,5 +1,5 @@
-Project checks: four-state reset and SLVT share
-===============================================
+Project checks: four-state reset, SLVT share and IR source points
+==================================================================
 
 Four-state simulation after reset
 ---------------------------------
@@ -38,3 +38,22 @@ SLVT share
      - 7,554 of 14,757
      - 51.2%
      - fail
+
+IR source points of the top
+---------------------------
+
+``make top-sources-check`` writes the top's IR source points from its floorplan (``make top-power-sources``, flow/pxd_top/power_sources.tcl) and compares them with the copy in signoff/pxd_top.toml with scripts/check_power_sources.py, which fails on any point that differs, on a missing net and on a file it cannot read.
+On the floorplan of run ``top_spine_38`` with the copy written for it, it printed ``PASS: VDD: 135 points, as generated`` and the same for VSS.
+On the 48 um spine's floorplan (run ``top_spine_48``) with that same copy, before the copy was written again, it failed, as it should:
+
+.. code-block:: text
+
+   FAIL: VSS: 135 points configured, 135 generated, 135 missing, 135 not on a bump
+     missing M9 21.810 64.065
+     missing M9 21.810 70.065
+     missing M9 21.810 76.065
+     extra M9 21.810 58.935
+     extra M9 21.810 64.935
+     extra M9 21.810 70.935
+
+VDD failed the same way. With the copy written again from that floorplan it passes for both nets.

@@ -42,7 +42,7 @@ foreach tile $tiles {
   set strip [um [expr {[$box yMin] - [$die yMin]}]]
   check {$strip >= 4.0 && $strip <= 7.0} "$name on the south edge above the port strip ($strip um)"
   set spine [um [expr {[$core yMax] - [$box yMax]}]]
-  check {$spine >= 36.0 && $spine <= 40.0} "spine above $name 36 to 40 um deep ($spine um)"
+  check {$spine >= 46.0 && $spine <= 50.0} "spine above $name 46 to 50 um deep ($spine um)"
   if {$previous ne ""} {
     set channel [um [expr {[$box xMin] - [$previous xMax]}]]
     check {$channel > 0 && $channel <= 12.0} "channel west of $name at most 12 um ($channel um)"

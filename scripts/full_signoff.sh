@@ -55,6 +55,7 @@ fi
 if passed top_layout; then
     step top_signoff signoff_whole pxd_top 8
     step top_floorplan make top-check TOP_CHECK_DB="$PWD/build/pxd_top/results/6_final.odb"
+    step top_sources make top-sources-check
     step top_scan make top-scan-check
     step vt_share make vt-check
     step flat_timing make top-flat-timing
@@ -63,7 +64,7 @@ if passed top_layout; then
 fi
 
 names="tile_layout top_layout tile_signoff tile_floorplan tile_scan xcheck tile_power tile_instance_ir
-top_signoff top_floorplan top_scan vt_share flat_timing top_power handoff"
+top_signoff top_floorplan top_sources top_scan vt_share flat_timing top_power handoff"
 failed=0
 for name in $names; do
     result=$(cat "$log/$name.result" 2>/dev/null || echo "not run")

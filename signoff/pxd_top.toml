@@ -102,276 +102,276 @@ to_ns = "${power_run}_end_ns"
 # of its net under each, as make top-power-sources writes them
 # (flow/pxd_top/power_sources.tcl)
 sources.VDD = [
-  ["M9", 19.310, 8.935],
-  ["M9", 19.310, 14.935],
-  ["M9", 19.310, 20.935],
-  ["M9", 24.310, 8.935],
-  ["M9", 24.310, 14.935],
-  ["M9", 24.310, 20.935],
-  ["M9", 29.310, 8.935],
-  ["M9", 29.310, 14.935],
-  ["M9", 29.310, 20.935],
-  ["M9", 19.310, 108.935],
-  ["M9", 19.310, 114.935],
-  ["M9", 19.310, 120.935],
-  ["M9", 24.310, 108.935],
-  ["M9", 24.310, 114.935],
-  ["M9", 24.310, 120.935],
-  ["M9", 29.310, 108.935],
-  ["M9", 29.310, 114.935],
-  ["M9", 29.310, 120.935],
-  ["M9", 69.310, 58.935],
-  ["M9", 69.310, 64.935],
-  ["M9", 69.310, 70.935],
-  ["M9", 74.310, 58.935],
-  ["M9", 74.310, 64.935],
-  ["M9", 74.310, 70.935],
-  ["M9", 79.310, 58.935],
-  ["M9", 79.310, 64.935],
-  ["M9", 79.310, 70.935],
-  ["M9", 119.310, 8.935],
-  ["M9", 119.310, 14.935],
-  ["M9", 119.310, 20.935],
-  ["M9", 124.310, 8.935],
-  ["M9", 124.310, 14.935],
-  ["M9", 124.310, 20.935],
-  ["M9", 129.310, 8.935],
-  ["M9", 129.310, 14.935],
-  ["M9", 129.310, 20.935],
-  ["M9", 119.310, 108.935],
-  ["M9", 119.310, 114.935],
-  ["M9", 119.310, 120.935],
-  ["M9", 124.310, 108.935],
-  ["M9", 124.310, 114.935],
-  ["M9", 124.310, 120.935],
-  ["M9", 129.310, 108.935],
-  ["M9", 129.310, 114.935],
-  ["M9", 129.310, 120.935],
-  ["M9", 169.310, 58.935],
-  ["M9", 169.310, 64.935],
-  ["M9", 169.310, 70.935],
-  ["M9", 174.310, 58.935],
-  ["M9", 174.310, 64.935],
-  ["M9", 174.310, 70.935],
-  ["M9", 179.310, 58.935],
-  ["M9", 179.310, 64.935],
-  ["M9", 179.310, 70.935],
-  ["M9", 219.310, 8.935],
-  ["M9", 219.310, 14.935],
-  ["M9", 219.310, 20.935],
-  ["M9", 224.310, 8.935],
-  ["M9", 224.310, 14.935],
-  ["M9", 224.310, 20.935],
-  ["M9", 229.310, 8.935],
-  ["M9", 229.310, 14.935],
-  ["M9", 229.310, 20.935],
-  ["M9", 219.310, 108.935],
-  ["M9", 219.310, 114.935],
-  ["M9", 219.310, 120.935],
-  ["M9", 224.310, 108.935],
-  ["M9", 224.310, 114.935],
-  ["M9", 224.310, 120.935],
-  ["M9", 229.310, 108.935],
-  ["M9", 229.310, 114.935],
-  ["M9", 229.310, 120.935],
-  ["M9", 269.310, 58.935],
-  ["M9", 269.310, 64.935],
-  ["M9", 269.310, 70.935],
-  ["M9", 274.310, 58.935],
-  ["M9", 274.310, 64.935],
-  ["M9", 274.310, 70.935],
-  ["M9", 279.310, 58.935],
-  ["M9", 279.310, 64.935],
-  ["M9", 279.310, 70.935],
-  ["M9", 319.310, 8.935],
-  ["M9", 319.310, 14.935],
-  ["M9", 319.310, 20.935],
-  ["M9", 324.310, 8.935],
-  ["M9", 324.310, 14.935],
-  ["M9", 324.310, 20.935],
-  ["M9", 329.310, 8.935],
-  ["M9", 329.310, 14.935],
-  ["M9", 329.310, 20.935],
-  ["M9", 319.310, 108.935],
-  ["M9", 319.310, 114.935],
-  ["M9", 319.310, 120.935],
-  ["M9", 324.310, 108.935],
-  ["M9", 324.310, 114.935],
-  ["M9", 324.310, 120.935],
-  ["M9", 329.310, 108.935],
-  ["M9", 329.310, 114.935],
-  ["M9", 329.310, 120.935],
-  ["M9", 369.310, 58.935],
-  ["M9", 369.310, 64.935],
-  ["M9", 369.310, 70.935],
-  ["M9", 374.310, 58.935],
-  ["M9", 374.310, 64.935],
-  ["M9", 374.310, 70.935],
-  ["M9", 379.310, 58.935],
-  ["M9", 379.310, 64.935],
-  ["M9", 379.310, 70.935],
-  ["M9", 419.310, 8.935],
-  ["M9", 419.310, 14.935],
-  ["M9", 419.310, 20.935],
-  ["M9", 424.310, 8.935],
-  ["M9", 424.310, 14.935],
-  ["M9", 424.310, 20.935],
-  ["M9", 429.310, 8.935],
-  ["M9", 429.310, 14.935],
-  ["M9", 429.310, 20.935],
-  ["M9", 419.310, 108.935],
-  ["M9", 419.310, 114.935],
-  ["M9", 419.310, 120.935],
-  ["M9", 424.310, 108.935],
-  ["M9", 424.310, 114.935],
-  ["M9", 424.310, 120.935],
-  ["M9", 429.310, 108.935],
-  ["M9", 429.310, 114.935],
-  ["M9", 429.310, 120.935],
-  ["M9", 469.310, 58.935],
-  ["M9", 469.310, 64.935],
-  ["M9", 469.310, 70.935],
-  ["M9", 474.310, 58.935],
-  ["M9", 474.310, 64.935],
-  ["M9", 474.310, 70.935],
-  ["M9", 479.310, 58.935],
-  ["M9", 479.310, 64.935],
-  ["M9", 479.310, 70.935],
+  ["M9", 19.310, 14.065],
+  ["M9", 19.310, 20.065],
+  ["M9", 19.310, 26.065],
+  ["M9", 24.310, 14.065],
+  ["M9", 24.310, 20.065],
+  ["M9", 24.310, 26.065],
+  ["M9", 29.310, 14.065],
+  ["M9", 29.310, 20.065],
+  ["M9", 29.310, 26.065],
+  ["M9", 19.310, 114.065],
+  ["M9", 19.310, 120.065],
+  ["M9", 19.310, 126.065],
+  ["M9", 24.310, 114.065],
+  ["M9", 24.310, 120.065],
+  ["M9", 24.310, 126.065],
+  ["M9", 29.310, 114.065],
+  ["M9", 29.310, 120.065],
+  ["M9", 29.310, 126.065],
+  ["M9", 69.310, 64.065],
+  ["M9", 69.310, 70.065],
+  ["M9", 69.310, 76.065],
+  ["M9", 74.310, 64.065],
+  ["M9", 74.310, 70.065],
+  ["M9", 74.310, 76.065],
+  ["M9", 79.310, 64.065],
+  ["M9", 79.310, 70.065],
+  ["M9", 79.310, 76.065],
+  ["M9", 119.310, 14.065],
+  ["M9", 119.310, 20.065],
+  ["M9", 119.310, 26.065],
+  ["M9", 124.310, 14.065],
+  ["M9", 124.310, 20.065],
+  ["M9", 124.310, 26.065],
+  ["M9", 129.310, 14.065],
+  ["M9", 129.310, 20.065],
+  ["M9", 129.310, 26.065],
+  ["M9", 119.310, 114.065],
+  ["M9", 119.310, 120.065],
+  ["M9", 119.310, 126.065],
+  ["M9", 124.310, 114.065],
+  ["M9", 124.310, 120.065],
+  ["M9", 124.310, 126.065],
+  ["M9", 129.310, 114.065],
+  ["M9", 129.310, 120.065],
+  ["M9", 129.310, 126.065],
+  ["M9", 169.310, 64.065],
+  ["M9", 169.310, 70.065],
+  ["M9", 169.310, 76.065],
+  ["M9", 174.310, 64.065],
+  ["M9", 174.310, 70.065],
+  ["M9", 174.310, 76.065],
+  ["M9", 179.310, 64.065],
+  ["M9", 179.310, 70.065],
+  ["M9", 179.310, 76.065],
+  ["M9", 219.310, 14.065],
+  ["M9", 219.310, 20.065],
+  ["M9", 219.310, 26.065],
+  ["M9", 224.310, 14.065],
+  ["M9", 224.310, 20.065],
+  ["M9", 224.310, 26.065],
+  ["M9", 229.310, 14.065],
+  ["M9", 229.310, 20.065],
+  ["M9", 229.310, 26.065],
+  ["M9", 219.310, 114.065],
+  ["M9", 219.310, 120.065],
+  ["M9", 219.310, 126.065],
+  ["M9", 224.310, 114.065],
+  ["M9", 224.310, 120.065],
+  ["M9", 224.310, 126.065],
+  ["M9", 229.310, 114.065],
+  ["M9", 229.310, 120.065],
+  ["M9", 229.310, 126.065],
+  ["M9", 269.310, 64.065],
+  ["M9", 269.310, 70.065],
+  ["M9", 269.310, 76.065],
+  ["M9", 274.310, 64.065],
+  ["M9", 274.310, 70.065],
+  ["M9", 274.310, 76.065],
+  ["M9", 279.310, 64.065],
+  ["M9", 279.310, 70.065],
+  ["M9", 279.310, 76.065],
+  ["M9", 319.310, 14.065],
+  ["M9", 319.310, 20.065],
+  ["M9", 319.310, 26.065],
+  ["M9", 324.310, 14.065],
+  ["M9", 324.310, 20.065],
+  ["M9", 324.310, 26.065],
+  ["M9", 329.310, 14.065],
+  ["M9", 329.310, 20.065],
+  ["M9", 329.310, 26.065],
+  ["M9", 319.310, 114.065],
+  ["M9", 319.310, 120.065],
+  ["M9", 319.310, 126.065],
+  ["M9", 324.310, 114.065],
+  ["M9", 324.310, 120.065],
+  ["M9", 324.310, 126.065],
+  ["M9", 329.310, 114.065],
+  ["M9", 329.310, 120.065],
+  ["M9", 329.310, 126.065],
+  ["M9", 369.310, 64.065],
+  ["M9", 369.310, 70.065],
+  ["M9", 369.310, 76.065],
+  ["M9", 374.310, 64.065],
+  ["M9", 374.310, 70.065],
+  ["M9", 374.310, 76.065],
+  ["M9", 379.310, 64.065],
+  ["M9", 379.310, 70.065],
+  ["M9", 379.310, 76.065],
+  ["M9", 419.310, 14.065],
+  ["M9", 419.310, 20.065],
+  ["M9", 419.310, 26.065],
+  ["M9", 424.310, 14.065],
+  ["M9", 424.310, 20.065],
+  ["M9", 424.310, 26.065],
+  ["M9", 429.310, 14.065],
+  ["M9", 429.310, 20.065],
+  ["M9", 429.310, 26.065],
+  ["M9", 419.310, 114.065],
+  ["M9", 419.310, 120.065],
+  ["M9", 419.310, 126.065],
+  ["M9", 424.310, 114.065],
+  ["M9", 424.310, 120.065],
+  ["M9", 424.310, 126.065],
+  ["M9", 429.310, 114.065],
+  ["M9", 429.310, 120.065],
+  ["M9", 429.310, 126.065],
+  ["M9", 469.310, 64.065],
+  ["M9", 469.310, 70.065],
+  ["M9", 469.310, 76.065],
+  ["M9", 474.310, 64.065],
+  ["M9", 474.310, 70.065],
+  ["M9", 474.310, 76.065],
+  ["M9", 479.310, 64.065],
+  ["M9", 479.310, 70.065],
+  ["M9", 479.310, 76.065],
 ]
 sources.VSS = [
-  ["M9", 21.810, 58.935],
-  ["M9", 21.810, 64.935],
-  ["M9", 21.810, 70.935],
-  ["M9", 26.810, 58.935],
-  ["M9", 26.810, 64.935],
-  ["M9", 26.810, 70.935],
-  ["M9", 31.810, 58.935],
-  ["M9", 31.810, 64.935],
-  ["M9", 31.810, 70.935],
-  ["M9", 71.810, 8.935],
-  ["M9", 71.810, 14.935],
-  ["M9", 71.810, 20.935],
-  ["M9", 76.810, 8.935],
-  ["M9", 76.810, 14.935],
-  ["M9", 76.810, 20.935],
-  ["M9", 81.810, 8.935],
-  ["M9", 81.810, 14.935],
-  ["M9", 81.810, 20.935],
-  ["M9", 71.810, 108.935],
-  ["M9", 71.810, 114.935],
-  ["M9", 71.810, 120.935],
-  ["M9", 76.810, 108.935],
-  ["M9", 76.810, 114.935],
-  ["M9", 76.810, 120.935],
-  ["M9", 81.810, 108.935],
-  ["M9", 81.810, 114.935],
-  ["M9", 81.810, 120.935],
-  ["M9", 121.810, 58.935],
-  ["M9", 121.810, 64.935],
-  ["M9", 121.810, 70.935],
-  ["M9", 126.810, 58.935],
-  ["M9", 126.810, 64.935],
-  ["M9", 126.810, 70.935],
-  ["M9", 131.810, 58.935],
-  ["M9", 131.810, 64.935],
-  ["M9", 131.810, 70.935],
-  ["M9", 171.810, 8.935],
-  ["M9", 171.810, 14.935],
-  ["M9", 171.810, 20.935],
-  ["M9", 176.810, 8.935],
-  ["M9", 176.810, 14.935],
-  ["M9", 176.810, 20.935],
-  ["M9", 181.810, 8.935],
-  ["M9", 181.810, 14.935],
-  ["M9", 181.810, 20.935],
-  ["M9", 171.810, 108.935],
-  ["M9", 171.810, 114.935],
-  ["M9", 171.810, 120.935],
-  ["M9", 176.810, 108.935],
-  ["M9", 176.810, 114.935],
-  ["M9", 176.810, 120.935],
-  ["M9", 181.810, 108.935],
-  ["M9", 181.810, 114.935],
-  ["M9", 181.810, 120.935],
-  ["M9", 221.810, 58.935],
-  ["M9", 221.810, 64.935],
-  ["M9", 221.810, 70.935],
-  ["M9", 226.810, 58.935],
-  ["M9", 226.810, 64.935],
-  ["M9", 226.810, 70.935],
-  ["M9", 231.810, 58.935],
-  ["M9", 231.810, 64.935],
-  ["M9", 231.810, 70.935],
-  ["M9", 271.810, 8.935],
-  ["M9", 271.810, 14.935],
-  ["M9", 271.810, 20.935],
-  ["M9", 276.810, 8.935],
-  ["M9", 276.810, 14.935],
-  ["M9", 276.810, 20.935],
-  ["M9", 281.810, 8.935],
-  ["M9", 281.810, 14.935],
-  ["M9", 281.810, 20.935],
-  ["M9", 271.810, 108.935],
-  ["M9", 271.810, 114.935],
-  ["M9", 271.810, 120.935],
-  ["M9", 276.810, 108.935],
-  ["M9", 276.810, 114.935],
-  ["M9", 276.810, 120.935],
-  ["M9", 281.810, 108.935],
-  ["M9", 281.810, 114.935],
-  ["M9", 281.810, 120.935],
-  ["M9", 321.810, 58.935],
-  ["M9", 321.810, 64.935],
-  ["M9", 321.810, 70.935],
-  ["M9", 326.810, 58.935],
-  ["M9", 326.810, 64.935],
-  ["M9", 326.810, 70.935],
-  ["M9", 331.810, 58.935],
-  ["M9", 331.810, 64.935],
-  ["M9", 331.810, 70.935],
-  ["M9", 371.810, 8.935],
-  ["M9", 371.810, 14.935],
-  ["M9", 371.810, 20.935],
-  ["M9", 376.810, 8.935],
-  ["M9", 376.810, 14.935],
-  ["M9", 376.810, 20.935],
-  ["M9", 381.810, 8.935],
-  ["M9", 381.810, 14.935],
-  ["M9", 381.810, 20.935],
-  ["M9", 371.810, 108.935],
-  ["M9", 371.810, 114.935],
-  ["M9", 371.810, 120.935],
-  ["M9", 376.810, 108.935],
-  ["M9", 376.810, 114.935],
-  ["M9", 376.810, 120.935],
-  ["M9", 381.810, 108.935],
-  ["M9", 381.810, 114.935],
-  ["M9", 381.810, 120.935],
-  ["M9", 421.810, 58.935],
-  ["M9", 421.810, 64.935],
-  ["M9", 421.810, 70.935],
-  ["M9", 426.810, 58.935],
-  ["M9", 426.810, 64.935],
-  ["M9", 426.810, 70.935],
-  ["M9", 431.810, 58.935],
-  ["M9", 431.810, 64.935],
-  ["M9", 431.810, 70.935],
-  ["M9", 471.810, 8.935],
-  ["M9", 471.810, 14.935],
-  ["M9", 471.810, 20.935],
-  ["M9", 476.810, 8.935],
-  ["M9", 476.810, 14.935],
-  ["M9", 476.810, 20.935],
-  ["M9", 481.810, 8.935],
-  ["M9", 481.810, 14.935],
-  ["M9", 481.810, 20.935],
-  ["M9", 471.810, 108.935],
-  ["M9", 471.810, 114.935],
-  ["M9", 471.810, 120.935],
-  ["M9", 476.810, 108.935],
-  ["M9", 476.810, 114.935],
-  ["M9", 476.810, 120.935],
-  ["M9", 481.810, 108.935],
-  ["M9", 481.810, 114.935],
-  ["M9", 481.810, 120.935],
+  ["M9", 21.810, 64.065],
+  ["M9", 21.810, 70.065],
+  ["M9", 21.810, 76.065],
+  ["M9", 26.810, 64.065],
+  ["M9", 26.810, 70.065],
+  ["M9", 26.810, 76.065],
+  ["M9", 31.810, 64.065],
+  ["M9", 31.810, 70.065],
+  ["M9", 31.810, 76.065],
+  ["M9", 71.810, 14.065],
+  ["M9", 71.810, 20.065],
+  ["M9", 71.810, 26.065],
+  ["M9", 76.810, 14.065],
+  ["M9", 76.810, 20.065],
+  ["M9", 76.810, 26.065],
+  ["M9", 81.810, 14.065],
+  ["M9", 81.810, 20.065],
+  ["M9", 81.810, 26.065],
+  ["M9", 71.810, 114.065],
+  ["M9", 71.810, 120.065],
+  ["M9", 71.810, 126.065],
+  ["M9", 76.810, 114.065],
+  ["M9", 76.810, 120.065],
+  ["M9", 76.810, 126.065],
+  ["M9", 81.810, 114.065],
+  ["M9", 81.810, 120.065],
+  ["M9", 81.810, 126.065],
+  ["M9", 121.810, 64.065],
+  ["M9", 121.810, 70.065],
+  ["M9", 121.810, 76.065],
+  ["M9", 126.810, 64.065],
+  ["M9", 126.810, 70.065],
+  ["M9", 126.810, 76.065],
+  ["M9", 131.810, 64.065],
+  ["M9", 131.810, 70.065],
+  ["M9", 131.810, 76.065],
+  ["M9", 171.810, 14.065],
+  ["M9", 171.810, 20.065],
+  ["M9", 171.810, 26.065],
+  ["M9", 176.810, 14.065],
+  ["M9", 176.810, 20.065],
+  ["M9", 176.810, 26.065],
+  ["M9", 181.810, 14.065],
+  ["M9", 181.810, 20.065],
+  ["M9", 181.810, 26.065],
+  ["M9", 171.810, 114.065],
+  ["M9", 171.810, 120.065],
+  ["M9", 171.810, 126.065],
+  ["M9", 176.810, 114.065],
+  ["M9", 176.810, 120.065],
+  ["M9", 176.810, 126.065],
+  ["M9", 181.810, 114.065],
+  ["M9", 181.810, 120.065],
+  ["M9", 181.810, 126.065],
+  ["M9", 221.810, 64.065],
+  ["M9", 221.810, 70.065],
+  ["M9", 221.810, 76.065],
+  ["M9", 226.810, 64.065],
+  ["M9", 226.810, 70.065],
+  ["M9", 226.810, 76.065],
+  ["M9", 231.810, 64.065],
+  ["M9", 231.810, 70.065],
+  ["M9", 231.810, 76.065],
+  ["M9", 271.810, 14.065],
+  ["M9", 271.810, 20.065],
+  ["M9", 271.810, 26.065],
+  ["M9", 276.810, 14.065],
+  ["M9", 276.810, 20.065],
+  ["M9", 276.810, 26.065],
+  ["M9", 281.810, 14.065],
+  ["M9", 281.810, 20.065],
+  ["M9", 281.810, 26.065],
+  ["M9", 271.810, 114.065],
+  ["M9", 271.810, 120.065],
+  ["M9", 271.810, 126.065],
+  ["M9", 276.810, 114.065],
+  ["M9", 276.810, 120.065],
+  ["M9", 276.810, 126.065],
+  ["M9", 281.810, 114.065],
+  ["M9", 281.810, 120.065],
+  ["M9", 281.810, 126.065],
+  ["M9", 321.810, 64.065],
+  ["M9", 321.810, 70.065],
+  ["M9", 321.810, 76.065],
+  ["M9", 326.810, 64.065],
+  ["M9", 326.810, 70.065],
+  ["M9", 326.810, 76.065],
+  ["M9", 331.810, 64.065],
+  ["M9", 331.810, 70.065],
+  ["M9", 331.810, 76.065],
+  ["M9", 371.810, 14.065],
+  ["M9", 371.810, 20.065],
+  ["M9", 371.810, 26.065],
+  ["M9", 376.810, 14.065],
+  ["M9", 376.810, 20.065],
+  ["M9", 376.810, 26.065],
+  ["M9", 381.810, 14.065],
+  ["M9", 381.810, 20.065],
+  ["M9", 381.810, 26.065],
+  ["M9", 371.810, 114.065],
+  ["M9", 371.810, 120.065],
+  ["M9", 371.810, 126.065],
+  ["M9", 376.810, 114.065],
+  ["M9", 376.810, 120.065],
+  ["M9", 376.810, 126.065],
+  ["M9", 381.810, 114.065],
+  ["M9", 381.810, 120.065],
+  ["M9", 381.810, 126.065],
+  ["M9", 421.810, 64.065],
+  ["M9", 421.810, 70.065],
+  ["M9", 421.810, 76.065],
+  ["M9", 426.810, 64.065],
+  ["M9", 426.810, 70.065],
+  ["M9", 426.810, 76.065],
+  ["M9", 431.810, 64.065],
+  ["M9", 431.810, 70.065],
+  ["M9", 431.810, 76.065],
+  ["M9", 471.810, 14.065],
+  ["M9", 471.810, 20.065],
+  ["M9", 471.810, 26.065],
+  ["M9", 476.810, 14.065],
+  ["M9", 476.810, 20.065],
+  ["M9", 476.810, 26.065],
+  ["M9", 481.810, 14.065],
+  ["M9", 481.810, 20.065],
+  ["M9", 481.810, 26.065],
+  ["M9", 471.810, 114.065],
+  ["M9", 471.810, 120.065],
+  ["M9", 471.810, 126.065],
+  ["M9", 476.810, 114.065],
+  ["M9", 476.810, 120.065],
+  ["M9", 476.810, 126.065],
+  ["M9", 481.810, 114.065],
+  ["M9", 481.810, 120.065],
+  ["M9", 481.810, 126.065],
 ]

@@ -38,9 +38,10 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 
 # floorplan
 # The die follows the tile abstract: eight tiles 8 um apart with about 7 um
-# margins, the port strip below them and 38 um of spine above.
-export DIE_AREA = 0 0 501.12 129.87
-export CORE_AREA = 0.54 0.54 500.58 129.33
+# margins, the port strip below them and 48 um of spine above, for the beat
+# buses' horizontal tracks and their repeaters (runs/top_spine_depth.rst).
+export DIE_AREA = 0 0 501.12 140.13
+export CORE_AREA = 0.54 0.54 500.58 139.59
 export POST_FLOORPLAN_TCL = $(PXD_ROOT)/flow/pxd_top/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PXD_ROOT)/flow/pxd_top/floorplan.tcl
 export MACRO_ROWS_HALO_X = 1

@@ -1,0 +1,97 @@
+Spine depth of the top
+======================
+
+After three ECO rounds the top stayed at 68 pins over the 320 ps slew limit at SS (runs/top_eco.rst), and every round that added buffers or larger drivers in the spine failed to route.
+Its global routing had always needed many extra iterations to clear overflow.
+This record compares three floorplans of the top at global routing, all on the rebuilt tile's views (run ``tile_grid_signoff``, written again with ``make tile-abstract`` in this build), with the same flow at 8 threads, started together.
+
+Runs
+----
+
+``top_spine_38``
+   The floorplan as it was: die 501.12 x 129.87 um, spine 38.09 um deep, arbitration region 14 um deep and 79.9 um wide.
+``top_arbiter_flat``
+   The same die, with the arbitration region 7 um deep and 159.8 um wide at the same 35% fill (``ARBITER_DEPTH = 7``), which widens the gap between it and the egresses over the middle of the row from 8.1 to 15.1 um.
+``top_spine_48``
+   Die 501.12 x 140.13 um, spine 48.35 um deep, the regions as before, so the band for the beat-bus repeaters and the clock trunk between the arbitration region and the egresses grows from 8.1 to 18.35 um. The spine gains 27% more horizontal tracks.
+
+Global routing
+--------------
+
+The tool's own lines from ``top_spine_38``:
+
+.. code-block:: text
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [INFO GRT-0102] Start extra iteration 17/30
+   Took 1042 seconds: global_route -congestion_report_file ... -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+
+The congestion reports that global routing writes every fifth extra iteration were counted by position (overflowed gcells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top_spine_38``
+     - ``top_arbiter_flat``
+     - ``top_spine_48``
+   * - setup after the tree, hook's figure
+     - +37.0 ps
+     - +64.6 ps
+     - +19.9 ps
+   * - extra iterations to clear overflow
+     - 17
+     - 16
+     - 5
+   * - ``global_route`` command
+     - 1,042 s
+     - 1,004 s
+     - 96 s
+   * - overflowed gcells at extra iteration 5
+     - 346
+     - 188
+     - 2
+   * - of them over the middle of the row (x 200 to 300 um)
+     - 219
+     - 45
+     - 0
+   * - of them toward the ends (x below 150 or above 350 um)
+     - 120
+     - 130
+     - 2
+   * - of them between y 80 and 110 um (tile tops and lower spine)
+     - 268
+     - 160
+     - 0
+   * - usage M2 / M4 / M6 after overflow was cleared
+     - 48.9% / 44.8% / 40.4%
+     - 48.5% / 44.5% / 39.9%
+     - 41.2% / 40.4% / 31.5%
+   * - wire after global routing
+     - 863,702 um
+     - 861,084 um
+     - 879,785 um
+   * - repair after global routing, slew and capacitance
+     - 356 buffers in 258 nets
+     - 310 buffers in 226 nets
+     - 322 buffers in 238 nets
+   * - setup and hold after the repair, hook's figures (``post_global_route.tcl``)
+     - not reached: hold repair on ``u_spine_node/link_enable[4]`` SI ran for over 20 minutes
+     - +3.9 ps, +20.0 ps
+     - +0.6 ps, +19.8 ps
+
+Diagnosis
+---------
+
+In the 38 um spine the overflow lay at the tiles' north edge and in the lower spine, where the beat buses leave the tiles' pins and turn along the row: 268 of the 346 overflowed gcells at the fifth extra iteration lay between y 80 and 110 um.
+A flatter arbitration region cleared most of it over the middle of the row (219 down to 45), but not at the ends of the row, where the buses of the end tiles all rise and turn (130 against 120), and global routing still needed 16 extra iterations.
+So the shortage is of horizontal tracks along the whole row, not only over the arbitration region.
+The 48 um spine cleared its overflow in 5 extra iterations, with 2 gcells over at the fifth, and its global routing took 96 s instead of 17 minutes.
+Its setup after the tree is 17 ps lower than the 38 um spine's, as the egresses sit 10.26 um further from the tiles, and its post-route repair brought it to +0.6 ps before detailed routing, within the hook's gate.
+
+Decision
+--------
+
+The top's die is now 501.12 x 140.13 um (flow/pxd_top/config.mk).
+The change was reviewed before the rebuild (doc/design_review.rst, F1 to F5).
+``top_spine_38`` and ``top_arbiter_flat`` were stopped at the start of detailed routing.

@@ -5,7 +5,7 @@ Eight identical tiles each take one depth unit's visible-pixel stream, a row of 
 A spine along the north edge sends each warp, as two 140-bit beats, to the core that owns its screen tile, against per-core credits.
 The block is implemented in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as one hardened tile (`pxd_tile`) placed eight times and a top level (`pxd_top`).
 
-**Status: not signed off. RTL frozen** at commit 949be41 (doc/plan.rst, RTL freeze). `make signoff` was started from a clean checkout (run `full_signoff`) and rebuilt the tile to GDS and the top to its routed database; the top's ECO, its views and the sign-off of both levels were then run from that build (runs `top_eco`, `tile_virus_rows`, `top_eco_signoff`), so every stage has run from committed files, but not in one uninterrupted `make signoff` (see Open items). The tile was then rebuilt with an edge strap of the missing net at its south and north edges and with less of M2 and M3 offered to its global routing, and its whole sign-off is open only on mutants (23 of 30 against 26, explained below), with static IR at 0.314% VDD and 0.259% VSS (run `tile_grid_signoff`, 0.53% VSS before). That rebuild ran in a build folder of its own, and the top and the flat timing have not been rebuilt on it, so their figures below rest on the earlier tile of run `tile_virus_rows`. The top after its ECO meets setup (+18.45 ps) and hold (+11.5 ps) on sign-off's extraction, and its whole sign-off is open on slew (68 pins over 320 ps at SS, the best of three ECO rounds) and on `levels`, which waits for the tile's PASS.
+**Status: not signed off. RTL frozen** at commit 949be41 (doc/plan.rst, RTL freeze). `make signoff` was started from a clean checkout (run `full_signoff`) and rebuilt the tile to GDS and the top to its routed database; the top's ECO, its views and the sign-off of both levels were then run from that build (runs `top_eco`, `tile_virus_rows`, `top_eco_signoff`), so every stage has run from committed files, but not in one uninterrupted `make signoff` (see Open items). The tile was then rebuilt with an edge strap of the missing net at its south and north edges and with less of M2 and M3 offered to its global routing, and its whole sign-off is open only on mutants (23 of 30 against 26, explained below), with static IR at 0.314% VDD and 0.259% VSS (run `tile_grid_signoff`, 0.53% VSS before). That rebuild ran in a build folder of its own, and the top and the flat timing have not been rebuilt on it, so their figures below rest on the earlier tile of run `tile_virus_rows`. The top after its ECO meets setup (+18.45 ps) and hold (+11.5 ps) on sign-off's extraction, and its whole sign-off is open on slew (68 pins over 320 ps at SS, the best of three ECO rounds) and on `levels`, which waits for the tile's PASS. The top's spine has since been made 48 um deep instead of 38 um (die 501.12 x 140.13 um), because its global routing needed 17 extra iterations on the 38 um spine and 5 on the 48 um one (runs/top_spine_depth.rst); the top's figures below rest on the 38 um spine until it is rebuilt.
 
 ![Top level after its ECO: eight tiles along the south edge, the beat buses on M4 in the spine and on the tiles' M6 bands, the egresses along the north edge](runs/layout_top_eco.png)
 
