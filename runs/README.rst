@@ -307,10 +307,10 @@ Overflow and DRC counts come from routing and are blank before it.
      - 2,342
    * - ``top_spine_38``
      - top
-     - rebuilt on the tile of ``tile_grid_signoff`` with the 38 um spine: 17 extra global-routing iterations; stopped in hold repair before detailed routing
+     - rebuilt on the tile of ``tile_grid_signoff`` with the 38 um spine: 17 extra global-routing iterations, then stopped by the flow's gate before detailed routing
+     - -46.7
      -
-     -
-     -
+     - +19.4
      - 0
      -
      -

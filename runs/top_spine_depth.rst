@@ -76,7 +76,7 @@ The congestion reports that global routing writes every fifth extra iteration we
      - 310 buffers in 226 nets
      - 322 buffers in 238 nets
    * - setup and hold after the repair, hook's figures (``post_global_route.tcl``)
-     - not reached: hold repair on ``u_spine_node/link_enable[4]`` SI ran for over 20 minutes
+     - -46.7 ps, +19.4 ps, after 200 hold buffers in 25 minutes of hold repair
      - +3.9 ps, +20.0 ps
      - +0.6 ps, +19.8 ps
 
@@ -94,4 +94,12 @@ Decision
 
 The top's die is now 501.12 x 140.13 um (flow/pxd_top/config.mk).
 The change was reviewed before the rebuild (doc/design_review.rst, F1 to F5).
-``top_spine_38`` and ``top_arbiter_flat`` were stopped at the start of detailed routing.
+``top_arbiter_flat`` was stopped at the start of detailed routing.
+``top_spine_38`` stopped itself at the flow's gate before detailed routing, after 42 minutes of global routing and repair:
+
+.. code-block:: text
+
+   [INFO FLW-0421] after global routing: setup -46.7 ps, hold 19.4 ps on 0 endpoints
+   [ERROR FLW-0422] timing is too far from closure to start detailed routing
+
+So on the rebuilt tile the 38 um spine would not have reached detailed routing at all without a further repair.
