@@ -103,3 +103,67 @@ The change was reviewed before the rebuild (doc/design_review.rst, F1 to F5).
    [ERROR FLW-0422] timing is too far from closure to start detailed routing
 
 So on the rebuilt tile the 38 um spine would not have reached detailed routing at all without a further repair.
+
+Detailed routing of the 48 um spine
+-----------------------------------
+
+``top_spine_48`` went on through detailed routing at 8 threads and ended clean after 9 iterations, in 1 h 43 min and 11.7 CPU hours, with 821,772 um of wire and 382,705 vias.
+The 38 um spine's last detailed routing, on the earlier tile, of the database that run ``top_eco`` started from, took 2 h 15 min and 16.7 CPU hours:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - violations, 48 um spine
+     - 18,699
+     - 5,971
+     - 5,180
+     - 385
+     - 37
+     - 14
+     - 9
+     - 9
+     - 0
+   * - violations, 38 um spine
+     - 27,087
+     - 9,148
+     - 7,561
+     - 787
+     - 130
+     - 14
+     - 2
+     - 2
+     - 0
+
+ECO on the 48 um spine
+----------------------
+
+The routed and filled database (flow's final report: worst setup slack +4.85 ps, 260 pins over their slew limit) went into the scripted ECO (flow/pxd_top/eco.tcl).
+On its own extraction the ECO read:
+
+.. code-block:: text
+
+   [INFO FLW-0431] routed: setup -5.4 ps, hold 9.4 ps, 0 hold endpoints below zero, 260 slew and 0 capacitance violations
+
+against 392 slew violations and -6.9 ps on the 38 um spine.
+Its slew repair inserted 309 buffers in 142 nets (508 in 237 before).
+The first attempt then stopped inside ``repair_timing``:
+
+.. code-block:: text
+
+   [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+   Error: eco.tcl, 108 GRT-0703
+
+The ECO had opened incremental global routing before the repair, so that each repair move updated the global routes of the nets that it changed, and one such update found no route segment at a pin.
+Since the ECO routes every signal net again after the repair, those incremental routes were never used.
+The ECO now repairs without incremental global routing and, once the wires are removed, routes the whole top globally with the routing stage's settings (``pin_access`` and ``global_route`` with ``GLOBAL_ROUTE_ARGS``), then in detail as before.
+The second attempt repaired without error: 27 buffers inserted, 3 removed, 232 cells resized, 507 nets changed, and its global routing of the whole top cleared its overflow in 5 extra iterations.

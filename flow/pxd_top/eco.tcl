@@ -62,7 +62,10 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
-global_route -start_incremental
+# No incremental global routing runs during the repair. On the 48 um spine an
+# incremental update inside repair_timing stopped the ECO with GRT-0703 (no
+# routing segment at a pin's position), and every signal net is routed again
+# after the repair anyway, from a global routing of the whole top.
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*]
 
@@ -161,9 +164,8 @@ write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 # it does not route around them: on a run that kept every wire but those of
 # the changed nets, its first pass reached 2.9 million violations and it
 # stopped on a broken net between a port and a tile pin (checkConnectivity,
-# depth_primitive[183]). So every signal net is routed again from the global
-# routes, as in the routing stage; the placement and the unchanged nets'
-# global routes are the routed database's.
+# depth_primitive[183]). So every signal net is routed again, globally and
+# then in detail, as in the routing stage, on the repaired placement.
 set after [net_pins]
 set touched 0
 set wires 0
@@ -178,8 +180,10 @@ dict for {name pins} $after {
   }
 }
 utl::info FLW 433 "$touched nets changed; the wires of all $wires routed signal nets are removed"
-global_route -end_incremental
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# global routing of every net, with the routing stage's settings
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # The router can stop on a pin that it finds no access point for
 # (DRT-1231), on a net next to the changed cells. Each such pin's cell and its
