@@ -459,7 +459,7 @@ The row is centred, with margins of about 7.3 um at the west and east edges.
      - egresses, arbitration block, ring stages and beat-bus repeaters
 
 The spine's depth is set by the beat buses rather than by its cells, which fill about 9% of its rows.
-At 38.09 um the top's global routing needed 18 extra iterations to clear its overflow, most of it in the lower spine above the arbitration region and the end tiles, and the ECO could not route the buffers that its slew repair asked for; at 48.35 um it needed 5 (runs/top_spine_depth.rst).
+At 38.09 um the top's global routing needed 17 extra iterations to clear its overflow on the rebuilt tile (18 on the earlier one), most of it in the lower spine above the arbitration region and the end tiles, and the ECO could not route the buffers that its slew repair asked for; at 48.35 um it needed 5 (runs/top_spine_depth.rst).
 At every point along the row the eight buses carry 8 x 142 wires east and west, on M4 and M6 in the spine and on the tiles' M6 bands.
 Each egress is kept in a region above its core's tile, 16 um deep along the north edge, next to its link pins.
 The request mirrors, core arbiters, spine ring node and reset synchronizer are kept in a region in the middle of the spine, 14 um deep along its south side, whose width is set so that its cells fill 35% of it.

@@ -133,7 +133,7 @@ The ring enters on the west edge and leaves on the east (M4).
 The top's die is 501.12 x 140.13 um: its width is set by the tile row and its height by the tile and the spine.
 The eight tiles stand in one row along the south edge on a pitch of 61.824 um, so the channels are 7.986 um wide, above a strip of 15 rows (4.05 um) for the depth-link port buffers.
 The spine is 48.35 um deep along the north edge, with an egress region above each tile and the arbitration region, which holds the request mirrors, the core arbiters and the reset synchronizer, in the middle.
-Its depth is set by the beat buses' horizontal tracks, not by its cells: at 38.09 um the top's global routing needed 18 extra iterations to clear overflow, most of it in the lower spine over the arbitration region and the end tiles, and the ECO could not route the buffers that slew repair needed there (runs/top_eco.rst, runs/top_spine_depth.rst).
+Its depth is set by the beat buses' horizontal tracks, not by its cells: at 38.09 um the top's global routing needed 17 extra iterations to clear overflow on the rebuilt tile (18 on the earlier one), most of it in the lower spine over the arbitration region and the end tiles, and the ECO could not route the buffers that slew repair needed there (runs/top_eco.rst, runs/top_spine_depth.rst).
 The ring stages stand halfway between the spine node and the tiles at the ends of the row.
 The beat buses (8 x 142 wires) run along the row on M4 and M6 in the spine and on M6 over the tiles, in horizontal bands that hold a third of the tile's M6 tracks (440 of 1,320).
 The derivations of the outline, the pins, the bands and the port budgets are in doc/constraints.rst.

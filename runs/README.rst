@@ -323,12 +323,30 @@ Overflow and DRC counts come from routing and are blank before it.
      - 0
      -
      -
+   * - ``top_spine_48``, before the ECO
+     - top
+     - as ``top_spine_38`` with the 48 um spine: 5 extra global-routing iterations, detailed routing in 1 h 43 min, final database; setup +0.6 ps and hold +19.8 ps after global routing
+     - -5.4
+     -
+     - +9.4
+     - 0
+     - 0
+     -
    * - ``top_spine_48``
      - top
-     - as ``top_spine_38`` with the 48 um spine: 5 extra global-routing iterations, 96 s
-     - +0.6
+     - after the ECO (second attempt, every net routed again), views, whole sign-off recorded: SIGNOFF FAIL on one clock pin's slew at TT, open on slew (249 pins at SS) and levels; IR 1.05% VDD, 1.07% VSS; 99.077 mW
+     - +19.47
      - 0
-     - +19.8
+     - +9.7
+     - 0
+     - 0
+     - 2,988
+   * - ``top_margin_grt``
+     - top
+     - global routing only, from the tree database of ``top_spine_48``, with the repair 30% under the slew limit: 2,169 buffers, no overflow
+     - +0.4
+     - 0
+     - +19.9
      - 0
      -
      -

@@ -167,3 +167,70 @@ The ECO had opened incremental global routing before the repair, so that each re
 Since the ECO routes every signal net again after the repair, those incremental routes were never used.
 The ECO now repairs without incremental global routing and, once the wires are removed, routes the whole top globally with the routing stage's settings (``pin_access`` and ``global_route`` with ``GLOBAL_ROUTE_ARGS``), then in detail as before.
 The second attempt repaired without error: 27 buffers inserted, 3 removed, 232 cells resized, 507 nets changed, and its global routing of the whole top cleared its overflow in 5 extra iterations.
+
+The second attempt then routed every signal net again, globally in 5 extra iterations and in detail in 9 iterations to 0 violations (1 h 25 min at 12 threads, 13.9 CPU hours), with 826,596 um of wire and 385,401 vias.
+The flow's final report on the result: worst setup slack +19.47 ps, TNS 0, no hold violation, and 249 pins over their slew limit.
+
+Slew after the ECO
+~~~~~~~~~~~~~~~~~~
+
+The 249 pins over the limit after the ECO and the 260 before it have no pin in common: the ECO mended every net that was over the limit on its extraction, and the new routing put a different set of nets over it.
+The 249 pins lie on 142 nets. Nearly all are beat-bus repeater nets that placement's repair made, each driven by a ``BUFx2``, ``BUFx3`` or ``BUFx5`` over 100 to 200 um to three to five loads, the egresses' select inputs (``AO22x1``, ``AO221x1``) and the next repeater:
+
+.. code-block:: text
+
+   net15041  place15042/Y  BUFx3_ASAP7_75t_L  loads 3  hpwl 176.6 um  cap 51.9 fF  513.15 ps at g_core[0].u_egress/_1837_/B1
+   net15421  place15422/Y  BUFx5_ASAP7_75t_L  loads 3  hpwl 189.8 um  cap 52.0 fF  508.57 ps at place15421/A
+   net16552  place16553/Y  BUFx3_ASAP7_75t_L  loads 3  hpwl 169.0 um  cap 51.0 fF  492.81 ps at g_core[0].u_egress/_1808_/B1
+
+These nets carry about 0.29 fF per um of their bounding box after routing, while before the ECO's routing they were under their limit.
+So each complete routing of the top moves a few hundred of these long repeater nets across the limit in one direction or the other, and an ECO that routes every net again cannot converge on slew: it mends the nets that it sees and the new routing makes others.
+On the 38 um spine the same ECO ended at 68 pins (worst 364.5 ps); here the worst pin is at 513 ps.
+Two ways remain, neither tried yet: repair the repeater nets with a margin before detailed routing, so that the routing's spread stays under the limit, or an ECO that keeps the wires of the nets it does not change, which the 38 um spine's congestion made fail (runs/top_eco.rst) and which the 48 um spine may allow.
+
+Sign-off of the rebuilt top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/pxd_top.toml -j 8 --record`` on the result took 42 minutes:
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 10 items passed, 1042 s
+           fail slew/func/TT: 72.145 ps (at most 60), u_ring_east/out_valid$_SDFF_PN0_/CLK; 1 of 1878 pins over
+   OPEN  electrical   7 of 13 items passed, 179 s
+           fail slew/func/SS: 249 pins over; worst g_core[0].u_egress/_1837_/B1 0.5132 ns (at most 0.32)
+   PASS  ir           2 of 2 items passed, 1233 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL pxd_top (not signed off): 26 passed; failed: clocks; open: electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +19.47 ps and hold +9.7 ps over every mode and corner, static IR 1.05% on VDD and 1.07% on VSS against 1.9%, the virus draws 99.077 mW, and the top's own cells take 2,988 um2 (3,245 um2 on the 38 um spine).
+Slew at TT and FF is over on 77 and 45 pins.
+The clock pin over its limit lies on a leaf net that a ``BUFx12`` drives to 13 loads with 17.4 fF of wire, egress 5's registers by the north edge and one register of the east ring stage on the spine's south side.
+
+The project's checks on the same database all passed: the floorplan check on the final top, the IR source points (``make top-sources-check``), scan shift through all 36 chains (32,838 bits), the SLVT share (top 23.8%), flat timing in both modes at both corners (``func`` at SS +19.2 ps whole, +36.9 ps across the tile boundary, +35.8 ps inside the tiles; hold +5.7 ps), the power comparison (99.077 against 92.274 mW, 1.074) and ``make handoff``.
+
+A first look at the margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To see what a repair with a margin before detailed routing costs, the routing stage's global routing and repair were run once more from the 48 um spine's tree database, in a folder of their own at 4 threads, with ``SLEW_MARGIN = 30`` (run ``top_margin_grt``, not carried further):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``top_spine_48``
+     - ``top_margin_grt``
+   * - buffers from the repair after global routing
+     - 322 in 238 nets
+     - 2,169 in 1,367 nets
+   * - repair time
+     - 105 s
+     - 873 s
+   * - incremental global routing after the repair
+     - converged
+     - converged, 12 s
+   * - setup and hold before detailed routing, hook's figures
+     - +0.6 ps, +19.8 ps
+     - +0.4 ps, +19.9 ps
+
+The spine takes those buffers without overflow and the flow's gate passes, so this is the next run to route and take through the ECO.

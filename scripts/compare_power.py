@@ -4,6 +4,7 @@
 import argparse
 import csv
 import json
+import re
 import subprocess
 import sys
 from collections import Counter
@@ -74,10 +75,15 @@ def main():
     # power groups are printed to show where the two runs differ.
     short = []
     below = []
+    # At the top each tile macro is counted with the fixed power of its own
+    # run, so its rows read zero in both runs and say nothing; tiles are then
+    # judged by this script at the tile level and by the per-instance runs.
+    tiles = [(name, virus, workload) for name, virus, workload in rows if re.fullmatch(r"u_tile_\d+", name)]
+    tiles_judged = any(virus > 1e-6 or workload > 1e-6 for _, virus, workload in tiles)
     print(f"{'item':34s} {'virus mW':>10s} {'workload mW':>12s} {'ratio':>7s}")
     for name, virus, workload in rows:
         ratio = virus / workload if workload else float("inf")
-        judged = name == "total" or name.startswith("u_tile_")
+        judged = name == "total" or (tiles_judged and re.fullmatch(r"u_tile_\d+", name) is not None)
         mark = ""
         if virus < workload:
             mark = "  short" if judged else "  below"
@@ -89,7 +95,13 @@ def main():
     if short:
         print(f"FAIL the virus draws less than the workload in: {', '.join(short)}")
         sys.exit(1)
-    print("PASS the virus draws at least as much as the workload in total and in every tile")
+    if tiles_judged:
+        print("PASS the virus draws at least as much as the workload in total and in every tile")
+    elif tiles:
+        print("PASS the virus draws at least as much as the workload in total; "
+              "the tiles count with their own runs' fixed power here and are not judged")
+    else:
+        print("PASS the virus draws at least as much as the workload in total")
 
 
 main()
