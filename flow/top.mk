@@ -35,7 +35,7 @@ $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_GDS):
 	@echo "missing tile view $@ (make tile-eco and tile-abstract write it)" >&2
 	@exit 1
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-eco top-timing top-flat-timing top-report top-check top-power-sources top-sources-check top-clean
+.PHONY: top-slew-census top-synth top-floorplan top-place top-cts top-route top-final top-eco top-timing top-flat-timing top-report top-check top-power-sources top-sources-check top-clean
 
 # Each stage restarts when the content of its inputs changes, the tile's
 # views included, by the digest rule in flow/flow.mk.
@@ -49,7 +49,7 @@ $(eval $(call top_digest,synth,$(TOP_SETTINGS) $(TOP_RTL) $(TILE_LEF) $(TILE_LIB
 $(eval $(call top_digest,floorplan,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,post_floorplan.tcl floorplan.tcl pdn.tcl bumps.tcl) $(TOP_ROOT)/flow/common/scan_swap.tcl))
 $(eval $(call top_digest,place,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,pins.tcl global_place.tcl) $(TOP_ROOT)/flow/common/scan_stitch.tcl))
 $(eval $(call top_digest,cts,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,clock_tree.tcl post_cts.tcl)))
-$(eval $(call top_digest,route,$(TOP_SETTINGS) $(TOP_HOOKS)/post_global_route.tcl))
+$(eval $(call top_digest,route,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,pre_global_route.tcl post_global_route.tcl)))
 $(eval $(call top_digest,final,$(TOP_SETTINGS) $(TOP_HOOKS)/final_report.tcl $(TILE_GDS)))
 $(eval $(call top_digest,eco,$(TOP_SETTINGS) $(TOP_HOOKS)/eco.tcl))
 
@@ -122,6 +122,13 @@ top-flat-timing:
 	  sta -no_init -no_splash -exit $(TOP_ROOT)/scripts/flat_timing.tcl > $(TOP_BUILD)/flat/$$mode-$$corner.log 2>&1 || status=1; \
 	  grep -h '^PASS\|^FAIL' $(TOP_BUILD)/flat/$$mode-$$corner.log || echo "FAIL: $$mode at $$corner did not finish"; \
 	done; done; exit $$status
+
+# slew census of a stage before detailed routing (scripts/slew_census.tcl)
+TOP_CENSUS_STAGE ?= 5_1_grt
+
+top-slew-census:
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/scripts/slew_census.tcl \
+	  RUN_LOG_NAME_STEM=slew_census_$(TOP_CENSUS_STAGE) CENSUS_STAGE=$(TOP_CENSUS_STAGE)
 
 top-report: top-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/pxd_top/report.tcl \

@@ -350,3 +350,12 @@ Overflow and DRC counts come from routing and are blank before it.
      - 0
      -
      -
+   * - ``top_margin_route``
+     - top
+     - global routing, from the placed database of ``top_spine_48``, with the register branches split by side of the trunk and the routing stage's repair 30% under the slew limit (runs/top_margin_route.rst): 2,139 buffers, no overflow; detailed routing stopped for memory, not finished
+     - +5.2
+     - 0
+     - +20.0
+     - 0
+     -
+     -

@@ -116,25 +116,38 @@ foreach iterm $gate_pins {
   incr index
 }
 
-# register branches, one for each column's ungated flops
-for {set k 0} {$k < 8} {incr k} {
-  set members($k) {}
+# register branches, one for each column's ungated flops on each side of the
+# trunk: the egresses' by the north edge, and the arbitration block's and the
+# ring stages' on the spine's south side. With one branch a column, the tree
+# builder clustered flops from both sides on one leaf: in run top_spine_48 a
+# BUFx12 leaf drove egress 5's registers and the east ring stage's, 13 loads
+# over 17.4 fF of wire, and the ring stage's clock pin reached 72.1 ps of slew
+# at TT against the 60 ps limit.
+foreach side {north south} {
+  for {set k 0} {$k < 8} {incr k} {
+    set members($k,$side) {}
+  }
 }
 foreach iterm $register_pins {
-  lappend members([nearest_column [lindex [centre $iterm] 0] $columns]) $iterm
+  lassign [centre $iterm] x y
+  set side [expr {$y < $trunk_y ? "south" : "north"}]
+  lappend members([nearest_column $x $columns],$side) $iterm
 }
-for {set k 0} {$k < 8} {incr k} {
-  if {![llength $members($k)]} continue
-  set xs [lmap iterm $members($k) {lindex [centre $iterm] 0}]
-  set ys [lmap iterm $members($k) {lindex [centre $iterm] 1}]
-  set name clock_column_$k
-  set net [clock_buffer $name BUFx4f_ASAP7_75t_L [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] [lindex $column_nets $k]]
-  foreach iterm $members($k) {
-    $iterm connect $net
+foreach side {north south} {
+  for {set k 0} {$k < 8} {incr k} {
+    set group $members($k,$side)
+    if {![llength $group]} continue
+    set xs [lmap iterm $group {lindex [centre $iterm] 0}]
+    set ys [lmap iterm $group {lindex [centre $iterm] 1}]
+    set name [expr {$side eq "north" ? "clock_column_$k" : "clock_spine_$k"}]
+    set net [clock_buffer $name BUFx4f_ASAP7_75t_L [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] [lindex $column_nets $k]]
+    foreach iterm $group {
+      $iterm connect $net
+    }
+    lappend leaf_nets $name
+    dict set ::clock_groups $name [list registers [lmap iterm $group {[$iterm getInst] getName}]]
   }
-  lappend leaf_nets $name
-  dict set ::clock_groups $name [list registers [lmap iterm $members($k) {[$iterm getInst] getName}]]
 }
 utl::info FLW 402 [format "clock trunk at y %.2f um to %d columns, %d gate and %d register branches" \
   $trunk_y [llength $column_nets] [llength $gate_pins] [expr {[llength $leaf_nets] - [llength $gate_pins]}]]

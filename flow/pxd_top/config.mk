@@ -80,6 +80,7 @@ export TOP_SDC = $(PXD_ROOT)/constraints/pxd_top.sdc
 # abstract leaves open, and M8 and M9 carry the supply.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PXD_ROOT)/flow/pxd_top/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PXD_ROOT)/flow/pxd_top/post_global_route.tcl
 
 # final report

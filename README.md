@@ -45,7 +45,7 @@ Run names refer to runs/README.rst. Timing before the clock tree rests on ideal 
 | `constraints/` | SDC by level and mode |
 | `flow/` | OpenROAD-flow-scripts configurations and Tcl hooks for both levels |
 | `designs/`, `signoff/` | design descriptions, sign-off configurations, locked limits and the pending list |
-| `scripts/` | the project's own checks (floorplans, scan shift, landing checks, layout picture) |
+| `scripts/` | the project's own checks (floorplans, scan shift, landing checks, layout picture, slew census) |
 | `doc/` | specification (`plan.rst`, `interface.rst`, `constraints.rst`), review table, verification plan, protocol models |
 | `runs/` | the runs table, a record of each run that decided something, and the layout picture |
 
@@ -74,7 +74,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 Every check that does not pass yet stands in `signoff/pending` with its figure.
 The tile's mutants reach 23 of 30 against a bar of 26: the survivors sit in tag-buffer bookkeeping and the scatter's full-buffer term, which no port can show, because at most 14 of its 16 entries are ever live (review finding T1, runs/mutants.rst). The tile bench (tb/pxd_tile_tb.sv) now catches the `xbar_valid` mutant that the top's bench could not see.
 Because the tile's whole run says OPEN, the top's `levels` check cannot pass.
-The top's scripted ECO (flow/pxd_top/eco.tcl, runs/top_eco.rst) repairs the routed database on its extracted parasitics and then routes every signal net again, because the detailed router, given the routed 38 um spine with only the changed nets unrouted, reached 3.3 million violations and crashed. On the 38 um spine three rounds of it ended at 68 pins over the 320 ps slew limit at best. On the rebuilt tile that floorplan stopped at the flow's timing gate before detailed routing (setup -46.7 ps after 17 extra global-routing iterations), and the spine was made 48 um deep (runs/top_spine_depth.rst). There the ECO mended all 260 pins over the limit and met setup (+19.47 ps), but its new routing put 249 other pins over it (worst 513 ps, on 100 to 200 um beat-bus repeater nets of 35 to 54 fF), so an ECO that routes everything again cannot converge on slew. A repair 30% under the limit before detailed routing fits the 48 um spine (2,169 buffers, no overflow, setup +0.4 ps before detailed routing, run `top_margin_grt`) and is the next run; an ECO that keeps the unchanged nets' wires is the other way left. One clock pin, in the east ring stage, is at 72.1 ps against the 60 ps clock slew limit at TT, on a leaf net that the tree shares with egress 5's registers.
+The top's scripted ECO (flow/pxd_top/eco.tcl, runs/top_eco.rst) repairs the routed database on its extracted parasitics and then routes every signal net again, because the detailed router, given the routed 38 um spine with only the changed nets unrouted, reached 3.3 million violations and crashed. On the 38 um spine three rounds of it ended at 68 pins over the 320 ps slew limit at best. On the rebuilt tile that floorplan stopped at the flow's timing gate before detailed routing (setup -46.7 ps after 17 extra global-routing iterations), and the spine was made 48 um deep (runs/top_spine_depth.rst). There the ECO mended all 260 pins over the limit and met setup (+19.47 ps), but its new routing put 249 other pins over it (worst 513 ps, on 100 to 200 um beat-bus repeater nets of 35 to 54 fF), so an ECO that routes everything again cannot converge on slew. The routing stage's repair now works 30% under the limit (flow/pxd_top/pre_global_route.tcl): at global routing it leaves 44 input pins over 224 ps against 2,666 without it, with no overflow and setup +5.2 ps (run `top_margin_route`, runs/top_margin_route.rst). One clock pin, in the east ring stage, is at 72.1 ps against the 60 ps clock slew limit at TT, on a leaf net that the tree shared with egress 5's registers; the tree now gives the registers on each side of the trunk branches of their own, which takes that pin from 99.2 ps to at most 38.0 ps at SS at global routing. Neither change has yet been through detailed routing, the ECO and sign-off, so both pending rows stand; an ECO that keeps the unchanged nets' wires is the other way left for slew.
 The power virus now alternates bit parities row to row and offers a row every second cycle (runs/virus_power.rst), so it draws more than the workload at both levels. At 7.891 mW the tile's VSS drop was 0.53% against its 0.5% share, by the south edge where the row input register now loads on every edge, 4 to 5 um from the nearest VSS strap. With a VSS strap added by the south edge and a VDD strap by the north edge, the rebuilt tile reads 0.259% and 0.314% (runs/tile_edge_straps.rst), and the pending row was removed. The per-instance IR passes on it for all eight instances, and the top, its flat timing and the hand-off views have been rebuilt on it (run `top_spine_48`).
 `make signoff` has not yet run from a clean checkout in one invocation: each run so far was cut by the end of a working session, and the stages were finished from its build (runs/full_signoff.rst). With the 48 um spine its parts took about 5 h 45 min on this machine, within a working session only if it starts at once: the tile about 1 h 5 min (run `tile_grid_signoff`), the top 23 min to global routing, 1 h 43 min of detailed routing at 8 threads, about 1 h 50 min for the final stage, the ECO and the views, and 42 min for the top's whole sign-off (run `top_spine_48`).
 
