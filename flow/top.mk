@@ -16,6 +16,15 @@ TILE_GDS ?= $(TILE_FINAL)/6_final.gds
 # line. DFFHQx4 has no scan twin.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
+# Thread counts, pinned so that a run repeats exactly. In make signoff the
+# top's stages run beside the tile's sign-off and cheap checks (6 cores) only
+# while they are mostly single-threaded, and its detailed routing runs alone:
+# at 8 threads it took 1 h 43 min and 11.7 CPU hours with a 25 GB peak (run
+# top_spine_48), so 12 threads fit the 15 cores and the memory. The ECO runs
+# alone at 14.
+TOP_CORES ?= 12
+TOP_ECO_CORES ?= 14
+
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(TOP_ROOT)/flow/pxd_top/config.mk \
   PXD_ROOT=$(TOP_ROOT) \
@@ -28,7 +37,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   LOG_DIR=$(TOP_BUILD)/logs \
   REPORTS_DIR=$(TOP_BUILD)/reports \
   OBJECTS_DIR=$(TOP_BUILD)/objects \
-  NUM_CORES=8 \
+  NUM_CORES=$(TOP_CORES) \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_GDS):
@@ -86,11 +95,11 @@ $(TOP_STAMPS)/final.done: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.md5 | $
 	touch $@
 
 # The ECO starts again from the routed database each time and extracts it
-# itself. It routes every signal net again, at twelve threads, since it runs
-# alone. Its result takes the place of the fill step's, and the final report
+# itself. It routes every signal net again, at TOP_ECO_CORES threads, since it
+# runs alone. Its result takes the place of the fill step's, and the final report
 # and the GDS are made again from it.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/final.done $(TOP_STAMPS)/eco.md5
-	$(TOP_ORFS) NUM_CORES=12 run RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) run RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(TOP_ORFS) do-6_report
 	$(TOP_ORFS) do-gds
 	touch $@

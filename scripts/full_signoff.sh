@@ -3,7 +3,8 @@
 # project's own checks, and the hand-off views.
 # SIGNOFF_ARGS is passed to each whole sign-off run (--record writes its
 # figures to runs/signoff.csv). The tile's sign-off and own checks run while
-# the top is laid out (8 threads there, 6 for the tile's sign-off).
+# the top is laid out (6 cores), and the IR of each tile instance beside the
+# top's sign-off (6 and 8 cores).
 set -u
 cd "$(dirname "$0")/.."
 log=build/full_signoff
@@ -37,7 +38,8 @@ signoff_whole() {
         "build/signoff/$level/report.json"
 }
 
-# the tile's layout, then the top's layout beside the tile's sign-off and checks
+# the tile's layout, then the top's layout beside the tile's sign-off and
+# checks, which end before the top's detailed routing starts
 step tile_layout make tile-eco tile-abstract
 if passed tile_layout; then
     step top_layout make top-eco top-abstract &
@@ -47,8 +49,10 @@ if passed tile_layout; then
     step tile_scan make tile-scan-check
     step xcheck make xcheck
     step tile_power python3 scripts/compare_power.py pxd_tile --cores 6
-    step tile_instance_ir make tile-instance-ir
     wait "$top_job"
+    # the IR of each tile instance (6 cores) beside the top's sign-off
+    step tile_instance_ir make tile-instance-ir &
+    ir_job=$!
 fi
 
 # the top's sign-off after the tile's, which its levels check reads
@@ -60,7 +64,15 @@ if passed top_layout; then
     step vt_share make vt-check
     step flat_timing make top-flat-timing
     step top_power python3 scripts/compare_power.py pxd_top --cores 8
+    # the hand-off takes the instance table from the IR step
+    if [ -n "${ir_job:-}" ]; then
+        wait "$ir_job"
+        ir_job=
+    fi
     step handoff make handoff
+fi
+if [ -n "${ir_job:-}" ]; then
+    wait "$ir_job"
 fi
 
 names="tile_layout top_layout tile_signoff tile_floorplan tile_scan xcheck tile_power tile_instance_ir
