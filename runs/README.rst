@@ -350,6 +350,15 @@ Overflow and DRC counts come from routing and are blank before it.
      - 0
      -
      -
+   * - ``full_signoff_spine48``
+     - both
+     - ``make signoff`` from a clean checkout of commit 37a3c7a in one invocation (runs/full_signoff.rst): the tile to its whole sign-off and own checks with every recorded figure unchanged, the top to GDS after its ECO with final netlist and DEF byte for byte those of ``top_spine_48``; the top's whole sign-off SIGNOFF OPEN, 25 passed, with runs/signoff.csv unchanged; its last own checks were still running when the record was committed
+     - +19.47
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 2,988
    * - ``top_margin_route``
      - top
      - global routing, from the placed database of ``top_spine_48``, with the register branches split by side of the trunk and the routing stage's repair 30% under the slew limit (runs/top_margin_route.rst): 2,139 buffers, no overflow; detailed routing stopped for memory, not finished

@@ -1,11 +1,91 @@
 make signoff from a clean checkout
 ==================================
 
+Run ``full_signoff_spine48``, commit 37a3c7a
+--------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` was started at 21:11 in a fresh clone of commit 37a3c7a with an empty build folder, at the start of a working session, on the same machine as run ``top_spine_48``.
+The flow files of that commit ran at their thread counts of that time: the tile's flow and the top's at 8 threads, the top's ECO at 12, the tile's sign-off at 6 cores beside the top's layout, and the per-instance IR beside it too.
+A trial of the next changes ran beside it at first (runs/top_margin_route.rst) and was stopped when the two detailed routings would not fit in memory together.
+
+Tile
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (UTC)
+     - Result
+   * - synthesis to global routing
+     - 21:11 to 21:21
+     -
+   * - detailed routing
+     - 36 min, 7.7 GB peak
+     - 0 violations after 5 iterations (4,889, 492, 422, 10, 0)
+   * - final report, ECO, views
+     - 21:59 to 22:07
+     - the ECO read setup +33.1 ps, hold +5.7 ps, no slew or capacitance violation, and had nothing to repair (``FLW-0962``)
+   * - whole sign-off, ``--record``
+     - 22:07 to 22:24
+     - SIGNOFF OPEN, 24 passed, open only on mutants; ``lock`` is not applicable in a clone that has no locked limits beside it; the 19 figures it wrote left runs/signoff.csv unchanged
+   * - floorplan check, scan shift, four-state check
+     - 22:24 to 22:25
+     - pass; 4 chains of 808 and 809 flops, 3,498 bits
+   * - virus against workload
+     - 22:25 to 22:34
+     - pass, 7.841 against 7.312 mW (1.072); the clock draws 0.901 of its workload figure, and only the total is judged
+   * - virus IR of each tile instance
+     - 22:34 to 22:58
+     - pass on all eight, worst 0.314% (u_tile_0)
+
+So the tile of run ``tile_grid_signoff`` was rebuilt from committed files with every recorded figure the same.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (UTC)
+     - Result
+   * - synthesis to global routing
+     - 22:07 to 22:43
+     - the same databases as ``top_spine_48`` up to detailed routing, as the iteration counts below show
+   * - detailed routing
+     - 1 h 58 min, 12.9 CPU hours, 25.3 GB peak
+     - 0 violations after 9 iterations (18,699, 5,971, 5,180, 385, 37, 14, 9, 9, 0), the same counts as ``top_spine_48`` (1 h 43 min there, without a second run beside it)
+   * - final report and GDS
+     - 00:42 to 00:52
+     -
+   * - ECO
+     - 00:52 to 02:15
+     - routed: setup -5.4 ps, hold +9.4 ps, 260 slew violations; 507 nets changed and every signal net routed again, in 1 h 14 min and 12.2 CPU hours at 12 threads, 28.2 GB peak, 0 violations after 8 iterations (18,730, 5,912, 5,208, 313, 17, 2, 2, 0): the same figures and counts as ``top_spine_48``
+   * - final report, GDS, abstract
+     - 02:15 to 02:22
+     -
+   * - whole sign-off, ``--record``
+     - 02:22 to 03:00
+     - SIGNOFF OPEN, 25 passed; open: clocks (the 72.1 ps clock pin at TT), electrical (249, 77 and 45 slew pins at SS, TT and FF) and levels, each on its pending row; ``lock`` not applicable in the clone; the 20 figures it wrote left runs/signoff.csv unchanged
+   * - floorplan check on the final top, IR sources
+     - 03:00
+     - pass
+
+The final netlists (``6_final.v``) and DEF files of both levels are byte for byte those of runs ``tile_grid_signoff`` and ``top_spine_48``.
+So both levels were rebuilt from committed files, from RTL to GDS, in one invocation, with the same result as the runs whose figures are recorded.
+The step script counts the top's sign-off as failed, because it accepts only SIGNOFF PASS.
+The remaining steps (the top's scan shift, SLVT share, flat timing, power comparison and hand-off views) were still running when this record was committed, and their results in this run are not recorded here.
+The same steps passed in run ``top_spine_48`` on the same final netlists.
+
+First run, commit 9ad50d8
+-------------------------
+
 ``make signoff SIGNOFF_ARGS=--record`` (scripts/full_signoff.sh) was started on an empty build folder, on a new machine, from commit 9ad50d8 with the tile bench added during the run (commit 1f9a1e6, before the tile's sign-off started).
 The tile's flow runs on 8 threads and the top's on 8, with the tile's sign-off (6 cores) and own checks beside the top's layout.
 
 Tile
-----
+~~~~
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +127,7 @@ A rebuild from committed files on another machine thus gave the tile's recorded 
 Detailed routing takes an hour for 14,000 cells, most of it in the first iteration (19 minutes, 2 hours of CPU); the cause was not looked into.
 
 Top
----
+~~~
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +156,7 @@ The end-to-end run therefore stops short of the top's ECO, views and sign-off, a
 The first step of the ECO stage also repeats the final report that the previous stage has just made (about 10 minutes); that was not changed.
 
 Continued from the same build
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The next working session found the build folder intact and ran the remaining stages from it, with the committed files of that session (runs/top_eco.rst):
 ``make top-eco`` (1 h 50 min, now routing every net again at 12 threads and no longer repeating the final report), ``make top-abstract``, the tile's whole sign-off on the new virus (run ``tile_virus_rows``), the top's whole sign-off (run ``top_eco_signoff``), flat timing, scan shift, the floorplan and SLVT checks, the per-instance IR, the top's power comparison and ``make handoff``.

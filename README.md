@@ -5,7 +5,7 @@ Eight identical tiles each take one depth unit's visible-pixel stream, a row of 
 A spine along the north edge sends each warp, as two 140-bit beats, to the core that owns its screen tile, against per-core credits.
 The block is implemented in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as one hardened tile (`pxd_tile`) placed eight times and a top level (`pxd_top`).
 
-**Status: not signed off. RTL frozen** at commit 949be41 (doc/plan.rst, RTL freeze). Every stage of both levels has run from committed files, but `make signoff` has not yet run in one uninterrupted invocation (see Open items). The tile was rebuilt with an edge strap of the missing net at its south and north edges and with less of M2 and M3 offered to its global routing; its whole sign-off is open only on mutants (23 of 30 against 26, explained below), with static IR at 0.314% VDD and 0.259% VSS (run `tile_grid_signoff`). The top was then rebuilt on that tile with its spine 48 um deep instead of 38 um (die 501.12 x 140.13 um), because on the rebuilt tile the 38 um spine needed 17 extra global-routing iterations and stopped at the flow's timing gate, while the 48 um spine needed 5 (runs/top_spine_depth.rst, run `top_spine_48`). After its ECO the top meets setup (+19.47 ps) and hold (+9.7 ps) on sign-off's extraction, and its whole sign-off (SIGNOFF FAIL, 26 passed) fails on one clock pin's slew at TT (72.1 ps against 60 ps) and is open on slew (249 pins over 320 ps at SS, against 68 on the 38 um spine and the earlier tile) and on `levels`, which waits for the tile's PASS.
+**Status: not signed off. RTL frozen** at commit 949be41 (doc/plan.rst, RTL freeze). Every stage of both levels has run from committed files. `make signoff` from a clean checkout of commit 37a3c7a (run `full_signoff_spine48`, runs/full_signoff.rst) rebuilt both levels from RTL to GDS in one invocation, with final netlists and DEF files byte for byte those of the recorded runs below; its sign-off of the top said SIGNOFF OPEN (25 passed; open on clocks, electrical and levels, each on its pending row) with every recorded figure unchanged, and the last own checks of that run were still running when this was committed. The tile was rebuilt with an edge strap of the missing net at its south and north edges and with less of M2 and M3 offered to its global routing; its whole sign-off is open only on mutants (23 of 30 against 26, explained below), with static IR at 0.314% VDD and 0.259% VSS (run `tile_grid_signoff`). The top was then rebuilt on that tile with its spine 48 um deep instead of 38 um (die 501.12 x 140.13 um), because on the rebuilt tile the 38 um spine needed 17 extra global-routing iterations and stopped at the flow's timing gate, while the 48 um spine needed 5 (runs/top_spine_depth.rst, run `top_spine_48`). After its ECO the top meets setup (+19.47 ps) and hold (+9.7 ps) on sign-off's extraction, and its whole sign-off (SIGNOFF FAIL, 26 passed) fails on one clock pin's slew at TT (72.1 ps against 60 ps) and is open on slew (249 pins over 320 ps at SS, against 68 on the 38 um spine and the earlier tile) and on `levels`, which waits for the tile's PASS.
 
 ![Top level after its ECO: eight tiles along the south edge, the 48 um spine above them with the beat buses on M4, the egresses along the north edge](runs/layout_top_spine_48.png)
 
@@ -76,6 +76,6 @@ The tile's mutants reach 23 of 30 against a bar of 26: the survivors sit in tag-
 Because the tile's whole run says OPEN, the top's `levels` check cannot pass.
 The top's scripted ECO (flow/pxd_top/eco.tcl, runs/top_eco.rst) repairs the routed database on its extracted parasitics and then routes every signal net again, because the detailed router, given the routed 38 um spine with only the changed nets unrouted, reached 3.3 million violations and crashed. On the 38 um spine three rounds of it ended at 68 pins over the 320 ps slew limit at best. On the rebuilt tile that floorplan stopped at the flow's timing gate before detailed routing (setup -46.7 ps after 17 extra global-routing iterations), and the spine was made 48 um deep (runs/top_spine_depth.rst). There the ECO mended all 260 pins over the limit and met setup (+19.47 ps), but its new routing put 249 other pins over it (worst 513 ps, on 100 to 200 um beat-bus repeater nets of 35 to 54 fF), so an ECO that routes everything again cannot converge on slew. The routing stage's repair now works 30% under the limit (flow/pxd_top/pre_global_route.tcl): at global routing it leaves 44 input pins over 224 ps against 2,666 without it, with no overflow and setup +5.2 ps (run `top_margin_route`, runs/top_margin_route.rst). One clock pin, in the east ring stage, is at 72.1 ps against the 60 ps clock slew limit at TT, on a leaf net that the tree shared with egress 5's registers; the tree now gives the registers on each side of the trunk branches of their own, which takes that pin from 99.2 ps to at most 38.0 ps at SS at global routing. Neither change has yet been through detailed routing, the ECO and sign-off, so both pending rows stand; an ECO that keeps the unchanged nets' wires is the other way left for slew.
 The power virus now alternates bit parities row to row and offers a row every second cycle (runs/virus_power.rst), so it draws more than the workload at both levels. At 7.891 mW the tile's VSS drop was 0.53% against its 0.5% share, by the south edge where the row input register now loads on every edge, 4 to 5 um from the nearest VSS strap. With a VSS strap added by the south edge and a VDD strap by the north edge, the rebuilt tile reads 0.259% and 0.314% (runs/tile_edge_straps.rst), and the pending row was removed. The per-instance IR passes on it for all eight instances, and the top, its flat timing and the hand-off views have been rebuilt on it (run `top_spine_48`).
-`make signoff` has not yet run from a clean checkout in one invocation: each run so far was cut by the end of a working session, and the stages were finished from its build (runs/full_signoff.rst). With the 48 um spine its parts took about 5 h 45 min on this machine, within a working session only if it starts at once: the tile about 1 h 5 min (run `tile_grid_signoff`), the top 23 min to global routing, 1 h 43 min of detailed routing at 8 threads, about 1 h 50 min for the final stage, the ECO and the views, and 42 min for the top's whole sign-off (run `top_spine_48`).
+`make signoff` from a clean checkout ran in one invocation as run `full_signoff_spine48` (commit 37a3c7a, runs/full_signoff.rst), started at the beginning of a working session: the tile in 56 min, reproducing run `tile_grid_signoff`; the top to detailed routing in 36 min, detailed routing in 1 h 58 min, its final stage, ECO and views by 02:22, 5 h 11 min after the start, with the same counts and figures as run `top_spine_48` at every step. The top's whole sign-off in that run said SIGNOFF OPEN with 25 passed, since the clock and slew misses now stand on their pending rows and `lock` is not applicable in a clone, and runs/signoff.csv did not change. Its last own checks (scan shift, SLVT share, flat timing, power comparison, hand-off) were still running when this was committed. Since that commit the top's stages run at 12 threads and its ECO at 14, and the per-instance tile IR runs beside the top's sign-off instead of beside its layout (flow/top.mk, scripts/full_signoff.sh), to shorten the chain; `make signoff` with these changes and with the new clock branches and slew margin has not yet run.
 
 Own checks that stand in for items `signoff` does not measure: scripts/check_floorplan.tcl and scripts/check_top_floorplan.tcl (floorplan, bands, pins, layers, chains), scripts/xcheck.sh (no unknown output after reset), scripts/check_vt_share.tcl (SLVT share), scripts/scan_shift.py (scan shift through every chain), scripts/compare_power.py (virus against workload) and scripts/flat_timing.tcl (flat timing across the levels).
