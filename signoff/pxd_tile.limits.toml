@@ -20,3 +20,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline fixed at RTL freeze: die 53.838 x 84.48 um, core at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4548.3

@@ -44,3 +44,8 @@ min = 32.0
 [[goal]]
 figure = "bench_warp_latency_cycles"
 max = 10
+
+# outline fixed at RTL freeze, spine depth change included: die 501.12 x 140.13 um
+[[goal]]
+figure = "die_area_um2"
+max = 70222.0
