@@ -14,11 +14,12 @@ TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TILE_CO
 
 # Each stage restarts when the content of its inputs changes. A stage's
 # digest file is rewritten only when the digest differs, so its date moves
-# only then. The top's stages use the same rule.
+# only then. The top's stages use the same rule. Paths are written relative
+# to the checkout, so that a checkout in another folder keeps its digests.
 define digest
 $(1): FORCE
 	@mkdir -p $$(@D)
-	@md5sum $(2) > $$@.new
+	@md5sum $(2) | sed 's|  $(CURDIR)/|  |' > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 .PHONY: FORCE
