@@ -82,13 +82,14 @@ def main():
     tiles_judged = any(virus > 1e-6 or workload > 1e-6 for _, virus, workload in tiles)
     print(f"{'item':34s} {'virus mW':>10s} {'workload mW':>12s} {'ratio':>7s}")
     for name, virus, workload in rows:
-        ratio = virus / workload if workload else float("inf")
+        # tile macros at the top read zero in both runs
+        ratio = f"{virus / workload:7.3f}" if workload else f"{'n/a':>7s}"
         judged = name == "total" or (tiles_judged and re.fullmatch(r"u_tile_\d+", name) is not None)
         mark = ""
         if virus < workload:
             mark = "  short" if judged else "  below"
             (short if judged else below).append(name)
-        print(f"{name:34s} {virus:10.4f} {workload:12.4f} {ratio:7.3f}{mark}")
+        print(f"{name:34s} {virus:10.4f} {workload:12.4f} {ratio}{mark}")
 
     if below:
         print(f"note: the virus draws less than the workload in {', '.join(below)}")
