@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 LEVELS := pxd_tile pxd_top
 
-.PHONY: help test function mutants signoff handoff model xcheck vt-check tile-abstract-placed tile-instance-ir
+.PHONY: help test function mutants signoff handoff model xcheck vt-check tile-abstract-placed tile-instance-ir tile-workload-ir ir-budget pictures package-power top-clock-arrival
 
 help:
 	@echo "make test       checks run on every landing (function, mutants, tile placement, early sign-off)"
@@ -13,7 +13,7 @@ help:
 	@echo "make xcheck     four-state simulation: no control output unknown after reset"
 	@echo "make vt-check   SLVT share of the final tile and top"
 	@echo "make signoff    both levels to GDS, the whole sign-off of each, the own checks and the hand-off views"
-	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
+	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, IR maps and power table in build/handoff"
 
 -include flow/flow.mk
 -include flow/top.mk
@@ -43,9 +43,38 @@ tile-abstract-placed: tile-place
 xcheck:
 	scripts/xcheck.sh
 
-# the tile's power and IR with each instance's own virus activity
+# the tile's power and IR with each instance's own activity, under the
+# virus and under the sustained workload, and the scatter's drop in both
 tile-instance-ir:
 	python3 scripts/tile_instance_ir.py --parallel 2 --cores 3
+
+tile-workload-ir:
+	python3 scripts/tile_instance_ir.py --run workload --parallel 2 --cores 3
+	python3 scripts/scatter_ir.py
+
+# both levels' virus IR added per rail, against the limit at 1.25 times the current
+ir-budget:
+	python3 scripts/ir_budget.py --run-name '$(RUN_NAME)'
+
+# IR maps under the virus, and layout pictures of the final tile, its
+# scatter marked, and of the final top
+PICTURES = build/pictures
+LAYOUT_PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/layout_picture.tcl
+
+pictures:
+	python3 scripts/ir_maps.py --out $(PICTURES)
+	LAYOUT_DB=$(TILE_FINAL_DB) LAYOUT_IMAGE=$(PICTURES)/layout_tile.png LAYOUT_HEIGHT_PX=420 \
+	  LAYOUT_HIGHLIGHT='*u_scatter*' $(LAYOUT_PICTURE)
+	LAYOUT_DB=$(TOP_FINAL_DB) LAYOUT_IMAGE=$(PICTURES)/layout_top.png LAYOUT_HEIGHT_PX=300 $(LAYOUT_PICTURE)
+	test -s $(PICTURES)/layout_tile.png && test -s $(PICTURES)/layout_top.png
+
+# virus power and current of each tile instance, with the bumps over it
+PACKAGE = build/package
+
+package-power:
+	@mkdir -p $(PACKAGE)
+	BUMP_DB=$(TOP_FINAL_DB) BUMP_FILE=$(PACKAGE)/bumps.csv openroad -no_splash -exit scripts/bump_map.tcl
+	python3 scripts/tile_virus_power.py --bumps $(PACKAGE)/bumps.csv --out $(PACKAGE) --run-name '$(RUN_NAME)'
 
 TILE_FINAL_DB = build/pxd_tile/results/asap7/pxd_tile/base/6_final.odb
 TOP_FINAL_DB = build/pxd_top/results/6_final.odb
@@ -58,27 +87,54 @@ vt-check:
 signoff:
 	scripts/full_signoff.sh
 
-# views for integration
-HANDOFF = build/handoff
-TILE_BASE = build/pxd_tile/results/asap7/pxd_tile/base
-TOP_BASE = build/pxd_top/results
+# clock arrival at every tile's clock pin against the top's own registers,
+# at each corner
+VIEW_SS = slow
+VIEW_TT = typical
+VIEW_FF = fast
+
+top-clock-arrival:
+	@$(foreach corner,SS TT FF,ARRIVAL_CORNER=$(corner) ARRIVAL_NETLIST=$(basename $(TOP_FINAL_DB)).v \
+	  ARRIVAL_LIBS="$(call flat_libs,$(corner)) build/pxd_tile/abstract/pxd_tile_$(VIEW_$(corner)).lib" \
+	  ARRIVAL_SPEF=build/signoff/pxd_top/parasitics/$(corner).spef ARRIVAL_SDC=constraints/pxd_top.func.sdc \
+	  sta -no_init -no_splash -exit scripts/tile_clock_arrival.tcl | grep '^$(corner):' &&) true
+
+# views for integration, from the final databases and sign-off's own
+# extraction; HANDOFF_BUILD points it at another build folder
+HANDOFF_BUILD ?= build
+HANDOFF ?= $(HANDOFF_BUILD)/handoff
+HANDOFF_LOGS = $(HANDOFF)_logs
+HANDOFF_TILE = $(HANDOFF_BUILD)/pxd_tile/results/asap7/pxd_tile/base
+HANDOFF_TOP = $(HANDOFF_BUILD)/pxd_top/results
+HANDOFF_SDC = openroad -no_splash -exit scripts/handoff_sdc.tcl
+CORNERS = SS TT FF
+VIEWS = slow fast typical
+MODES = func shift
 
 handoff:
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/pxd_tile $(HANDOFF)/pxd_top
-	cp $(TILE_BASE)/6_final.gds $(HANDOFF)/pxd_tile/pxd_tile.gds
-	cp $(TILE_BASE)/6_final.v $(HANDOFF)/pxd_tile/pxd_tile.v
-	cp $(TILE_BASE)/6_final.spef $(HANDOFF)/pxd_tile/pxd_tile.spef
-	cp build/pxd_tile/abstract/pxd_tile.lef build/pxd_tile/abstract/pxd_tile_*.lib $(HANDOFF)/pxd_tile/
-	cp constraints/pxd_tile.sdc constraints/pxd_tile.func.sdc constraints/pxd_tile.shift.sdc $(HANDOFF)/pxd_tile/
-	cp $(TOP_BASE)/6_final.gds $(HANDOFF)/pxd_top/pxd_top.gds
-	cp $(TOP_BASE)/6_final.v $(HANDOFF)/pxd_top/pxd_top.v
-	cp $(TOP_BASE)/6_final.spef $(HANDOFF)/pxd_top/pxd_top.spef
-	cp build/pxd_top/abstract/pxd_top.lef build/pxd_top/abstract/pxd_top_*.lib $(HANDOFF)/pxd_top/
-	cp constraints/pxd_top.func.sdc constraints/pxd_top.shift.sdc $(HANDOFF)/pxd_top/
-	cp build/signoff/pxd_tile/ir/VDD.voltage.csv $(HANDOFF)/pxd_tile/ir_virus_VDD.csv
-	cp build/signoff/pxd_tile/ir/VSS.voltage.csv $(HANDOFF)/pxd_tile/ir_virus_VSS.csv
-	cp build/signoff/pxd_top/ir/VDD.voltage.csv $(HANDOFF)/pxd_top/ir_virus_VDD.csv
-	cp build/signoff/pxd_top/ir/VSS.voltage.csv $(HANDOFF)/pxd_top/ir_virus_VSS.csv
-	cp build/instance_ir/table.rst $(HANDOFF)/tile_instance_power.rst
-	cd $(HANDOFF) && find . -type f | sort | xargs md5sum > MANIFEST
+	mkdir -p $(HANDOFF)/pxd_tile $(HANDOFF)/pxd_top $(HANDOFF)/ir $(HANDOFF)/power $(HANDOFF_LOGS)
+	cp $(HANDOFF_TILE)/6_final.gds $(HANDOFF)/pxd_tile/pxd_tile.gds
+	cp $(HANDOFF_TILE)/6_final.v $(HANDOFF)/pxd_tile/pxd_tile.v
+	cp $(HANDOFF_BUILD)/pxd_tile/abstract/pxd_tile.lef $(HANDOFF)/pxd_tile/
+	$(foreach view,$(VIEWS),cp $(HANDOFF_BUILD)/pxd_tile/abstract/pxd_tile_$(view).lib $(HANDOFF)/pxd_tile/ &&) true
+	$(foreach corner,$(CORNERS),cp $(HANDOFF_BUILD)/signoff/pxd_tile/parasitics/$(corner).spef $(HANDOFF)/pxd_tile/pxd_tile_$(corner).spef &&) true
+	$(foreach mode,$(MODES),SDC_LIBS="$(FLAT_LIBS_slow)" SDC_DB=$(HANDOFF_TILE)/6_final.odb \
+	  SDC_SPEF=$(HANDOFF)/pxd_tile/pxd_tile_SS.spef SDC_MODE=constraints/pxd_tile.$(mode).sdc \
+	  SDC_OUT=$(HANDOFF)/pxd_tile/pxd_tile.$(mode).sdc $(HANDOFF_SDC) > $(HANDOFF_LOGS)/pxd_tile.$(mode).sdc.log &&) true
+	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF)/pxd_top/pxd_top.gds
+	cp $(HANDOFF_TOP)/6_final.v $(HANDOFF)/pxd_top/pxd_top.v
+	cp $(HANDOFF_BUILD)/pxd_top/abstract/pxd_top.lef $(HANDOFF)/pxd_top/
+	$(foreach view,$(VIEWS),cp $(HANDOFF_BUILD)/pxd_top/abstract/pxd_top_$(view).lib $(HANDOFF)/pxd_top/ &&) true
+	$(foreach corner,$(CORNERS),cp $(HANDOFF_BUILD)/signoff/pxd_top/parasitics/$(corner).spef $(HANDOFF)/pxd_top/pxd_top_$(corner).spef &&) true
+	$(foreach mode,$(MODES),SDC_LIBS="$(FLAT_LIBS_slow) $(HANDOFF)/pxd_tile/pxd_tile_slow.lib" SDC_DB=$(HANDOFF_TOP)/6_final.odb \
+	  SDC_SPEF=$(HANDOFF)/pxd_top/pxd_top_SS.spef SDC_MODE=constraints/pxd_top.$(mode).sdc \
+	  SDC_OUT=$(HANDOFF)/pxd_top/pxd_top.$(mode).sdc $(HANDOFF_SDC) > $(HANDOFF_LOGS)/pxd_top.$(mode).sdc.log &&) true
+	$(foreach level,tile top,$(foreach rail,VDD VSS,cp $(HANDOFF_BUILD)/pictures/ir_$(level)_$(rail).csv $(HANDOFF_BUILD)/pictures/ir_$(level)_$(rail).png $(HANDOFF)/ir/ &&)) true
+	cp $(HANDOFF_BUILD)/ir_budget/ir_budget.rst $(HANDOFF_BUILD)/instance_ir_workload/scatter.rst $(HANDOFF)/ir/
+	cp $(HANDOFF_BUILD)/instance_ir/table.rst $(HANDOFF)/ir/tile_instance_ir_virus.rst
+	cp $(HANDOFF_BUILD)/instance_ir_workload/table.rst $(HANDOFF)/ir/tile_instance_ir_workload.rst
+	cp $(HANDOFF_BUILD)/package/tile_virus_power.rst $(HANDOFF_BUILD)/package/tile_virus_power.csv $(HANDOFF_BUILD)/package/bumps.csv $(HANDOFF)/power/
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > ../handoff.manifest && mv ../handoff.manifest MANIFEST
+	cd $(HANDOFF) && test -z "$$(find . -type f -empty)" && sha256sum --check --quiet MANIFEST
+	@echo "$$(wc -l < $(HANDOFF)/MANIFEST) files in $(HANDOFF), listed with their SHA-256 in MANIFEST"
