@@ -2,10 +2,13 @@
 # make signoff: both levels from RTL to GDS, the whole sign-off of each, the
 # project's own checks, and the hand-off views.
 # SIGNOFF_ARGS is passed to each whole sign-off run (--record writes its
-# figures to runs/signoff.csv). The tile's sign-off and own checks run while
-# the top is laid out (6 cores), the IR of each tile instance beside the
-# top's sign-off (6 and 8 cores), and the top's scan shift, SLVT share and
-# flat timing beside its power comparison (1, 1, 1 and 8 cores).
+# figures to runs/signoff.csv), and RUN_NAME names the run in the IR and power
+# tables. The tile's sign-off and own checks run while the top is laid out
+# (6 cores), the IR of each tile instance under the virus and then under the
+# workload beside the top's sign-off (6 and 8 cores), the top's scan shift,
+# SLVT share and flat timing beside its power comparison (1, 1, 1 and 8
+# cores) once the IR runs are done, and then the IR budget, the pictures and
+# the per-tile power (1 core each) before the hand-off views.
 set -u
 cd "$(dirname "$0")/.."
 log=build/full_signoff
@@ -51,8 +54,12 @@ if passed tile_layout; then
     step xcheck make xcheck
     step tile_power python3 scripts/compare_power.py pxd_tile --cores 6
     wait "$top_job"
-    # the IR of each tile instance (6 cores) beside the top's sign-off
-    step tile_instance_ir make tile-instance-ir &
+    # the IR of each tile instance (6 cores), under the virus and then
+    # under the workload, beside the top's sign-off
+    (
+        step tile_instance_ir make tile-instance-ir
+        step tile_workload_ir make tile-workload-ir
+    ) &
     ir_job=$!
 fi
 
@@ -61,6 +68,12 @@ if passed top_layout; then
     step top_signoff signoff_whole pxd_top 8
     step top_floorplan make top-check TOP_CHECK_DB="$PWD/build/pxd_top/results/6_final.odb"
     step top_sources make top-sources-check
+    # The IR runs are waited for first, so that their 6 cores and the 11
+    # of the checks below never run together.
+    if [ -n "${ir_job:-}" ]; then
+        wait "$ir_job"
+        ir_job=
+    fi
     # four independent checks side by side: three of one thread each
     # beside the power comparison's 8
     step top_scan make top-scan-check &
@@ -71,11 +84,10 @@ if passed top_layout; then
     flat_job=$!
     step top_power python3 scripts/compare_power.py pxd_top --cores 8
     wait "$scan_job" "$vt_job" "$flat_job"
-    # the hand-off takes the instance table from the IR step
-    if [ -n "${ir_job:-}" ]; then
-        wait "$ir_job"
-        ir_job=
-    fi
+    # the hand-off takes the IR tables, maps and power table from these
+    step ir_budget make ir-budget
+    step pictures make pictures
+    step package_power make package-power
     step handoff make handoff
 fi
 if [ -n "${ir_job:-}" ]; then
@@ -83,7 +95,8 @@ if [ -n "${ir_job:-}" ]; then
 fi
 
 names="tile_layout top_layout tile_signoff tile_floorplan tile_scan xcheck tile_power tile_instance_ir
-top_signoff top_floorplan top_sources top_scan vt_share flat_timing top_power handoff"
+tile_workload_ir top_signoff top_floorplan top_sources top_scan vt_share flat_timing top_power ir_budget
+pictures package_power handoff"
 failed=0
 for name in $names; do
     result=$(cat "$log/$name.result" 2>/dev/null || echo "not run")
