@@ -106,7 +106,7 @@ def main():
 
     # excerpt for the integration notes
     excerpt = [".. list-table::", "   :header-rows: 1", ""]
-    for line in [header] + body:
+    for line in [[text[:1].upper() + text[1:] for text in header]] + body:
         excerpt.append(f"   * - {line[0]}")
         excerpt += [f"     - {value}" for value in line[1:]]
 
