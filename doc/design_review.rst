@@ -100,8 +100,8 @@ A bench run is named by its plusargs in designs/pxd_top.json.
    * - P1
      - Found in the power comparison of the routed tile: a fully covered row fills its own warp, so the virus is accepted at one row every two cycles while the sustained workload's four-quad rows stream every cycle. The assembly register and its clock tree are loaded half as often, and the tile draws 0.996 of the workload's power (0.718 in the scatter's registers).
      - medium
-     - The virus makes up the total elsewhere within its definition: tags over all eight bits under hash masks with an even bit count, tags complemented six rows apart so that every queue write changes the entry, rows offered every second cycle with the inverse of the link's last cycle in between, which the input register loads, and bit parities alternated row to row so that the beat buses across the spine switch more than under the workload. The routed tile draws 7.891 against 7.337 mW (1.076) and the top 95.184 against 88.409 mW (1.077) (run ``virus_rows``). The tile's clock and the scatter's registers still draw less than under the workload (0.900 and 0.591), so the scatter's drop is analysed below the workload's local current.
-     - scripts/compare_power.py, runs/virus_power.rst
+     - The virus makes up the total elsewhere within its definition: tags over all eight bits under hash masks with an even bit count, tags complemented six rows apart so that every queue write changes the entry, rows offered every second cycle with the inverse of the link's last cycle in between, which the input register loads, and bit parities alternated row to row so that the beat buses across the spine switch more than under the workload. The routed tile draws 7.891 against 7.337 mW (1.076) and the top 95.184 against 88.409 mW (1.077) (run ``virus_rows``). The tile's clock and the scatter's registers still draw less than under the workload (0.900 and 0.591), so each tile instance's IR is also analysed under the workload. There the scatter's drop is the larger on both rails (0.324% against 0.219% on VSS, run ``tile_workload_ir``), and the IR budget holds the larger of the two runs' figures.
+     - scripts/compare_power.py, runs/virus_power.rst, scripts/scatter_ir.py, scripts/ir_budget.py, runs/virus_ir_budget.rst
    * - F1
      - The bump array is centred on the die, so at 140.13 um its rows move 5.13 um north, while signoff/pxd_top.toml still listed the IR source points of the 129.87 um die. They lie on the same full-height M9 straps, so the IR run would accept them and judge a bump map that the layout does not have.
      - high

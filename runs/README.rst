@@ -404,3 +404,12 @@ Overflow and DRC counts come from routing and are blank before it.
      - 0
      - 0
      - 3,328
+   * - ``tile_workload_ir``
+     - tile
+     - per-instance power and IR of the routed tile of ``full_signoff_margin`` under the sustained workload (runs/virus_ir_budget.rst): 7.312 to 7.340 mW, worst drop in the scatter in every instance, 0.300% VDD and 0.324% VSS against 0.203% and 0.219% there under the virus; with it the IR budget reads 1.665% VDD and 1.611% VSS at 1.25 times the virus current against 3%
+     -
+     -
+     -
+     -
+     -
+     -
