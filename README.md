@@ -29,6 +29,7 @@ The picture is made by scripts/layout_picture.tcl from the top's final database 
 | Channels between tiles | at most 12 um | 7.986 um (scripts/check_top_floorplan.tcl on the final top) | `full_signoff_margin` |
 | Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | tile's `routing` check passes, 440 of 1,320 M6 tracks kept free in 11 bands; top's `routing` check passes and no signal wire lies above M7 | `full_signoff_margin`, `top_eco_copy` |
 | Static IR at the virus current | 2.4% per rail (0.5% tile, 1.9% top) | tile 0.314% VDD and 0.259% VSS at the M7 landing points, edge straps included, the same on every instance at 7.836 to 7.841 mW each (0.475% and 0.53% before them); top 1.018% VDD and 0.965% VSS fed at the bumps | `tile_grid_signoff`, `top_eco_copy` |
+| Static IR at 1.25 times the virus current | 3% per rail | 1.665% VDD and 1.611% VSS: the worst tile instance in place plus the top, scaled by 1.25 (scripts/ir_budget.py); the tile's VSS figure is 0.324% under the sustained workload, whose drop in the scatter exceeds the virus's on both rails (runs/virus_ir_budget.rst) | `full_signoff_margin`, `top_eco_copy`, `tile_workload_ir` |
 | Virus power against the workload | at least equal | tile 7.841 against 7.312 mW (1.072); top 101.150 against 93.851 mW (1.078), each tile counted at the tile's 7.841 mW in both | `full_signoff_margin` |
 | Latency without contention | at most 10 cycles | 9 (7 for an isolated warp) | bench `test=latency`, top `goals` |
 | Throughput | 32 quads a cycle | 32.0000 | bench `test=workload`, top `goals` |
@@ -47,9 +48,9 @@ Run names refer to runs/README.rst. Timing before the clock tree rests on ideal 
 | `constraints/` | SDC by level and mode |
 | `flow/` | OpenROAD-flow-scripts configurations and Tcl hooks for both levels |
 | `designs/`, `signoff/` | design descriptions, sign-off configurations, locked limits and the pending list |
-| `scripts/` | the project's own checks (floorplans, scan shift, landing checks, layout picture, slew census) |
-| `doc/` | specification (`plan.rst`, `interface.rst`, `constraints.rst`), review table, verification plan, protocol models |
-| `runs/` | the runs table, a record of each run that decided something, and the layout picture |
+| `scripts/` | the project's own checks (floorplans, scan shift, landing checks, IR budget, slew census) and the hand-off's tables, maps and pictures |
+| `doc/` | specification (`plan.rst`, `interface.rst`, `constraints.rst`), review table, verification plan, protocol models, integration notes (`integration.rst`) |
+| `runs/` | the runs table, a record of each run that decided something, the layout pictures and IR maps |
 
 ## Tools
 
@@ -63,13 +64,13 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 | `make tile-place`, `make top-place` | a level through placement (the top needs `make tile-abstract` first) |
 | `make model` | the protocol models (outside the landing checks) |
 | `make signoff` | both levels to GDS, the whole sign-off of each, the own checks and the hand-off views (scripts/full_signoff.sh); passes only on SIGNOFF PASS at both levels; `SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and the virus IR maps of both levels, and the per-instance virus power, in build/handoff |
+| `make handoff` | GDS, LEF, Liberty and SPEF for each corner, netlist and SDC for each mode of both levels, the virus IR maps, the IR budget and the per-tile virus power, in build/handoff with a MANIFEST; doc/integration.rst lists each file |
 
 `make test` is the test command that `.ci/run` calls.
 
 ## Hand-off
 
-`make handoff` collects the views of both levels in build/handoff. The top's outline is 501.12 x 140.13 um; it was 501.12 x 129.87 um before the spine was made 48 um deep (doc/plan.rst, RTL freeze). Its bumps form a 10 x 3 array at 50 um pitch with 16 um pads, centred on the die: columns at x = 25.56 + 50k um (k = 0 to 9), rows at y = 20.065, 70.065 and 120.065 um, VDD where column and row numbers add up to an even number and VSS elsewhere, on M9 (flow/pxd_top/bumps.tcl). The sign-off's IR sources lie under these bumps, and `make top-sources-check` holds them to the floorplan.
+`make handoff` collects the views of both levels in build/handoff, and doc/integration.rst describes them for chip integration. The top's outline is 501.12 x 140.13 um; it was 501.12 x 129.87 um before the spine was made 48 um deep (doc/plan.rst, RTL freeze). Its bumps form a 10 x 3 array at 50 um pitch with 16 um pads, centred on the die: columns at x = 25.56 + 50k um (k = 0 to 9), rows at y = 20.065, 70.065 and 120.065 um, VDD where column and row numbers add up to an even number and VSS elsewhere, on M9 (flow/pxd_top/bumps.tcl). The sign-off's IR sources lie under these bumps, and `make top-sources-check` holds them to the floorplan.
 
 ## Open items
 
