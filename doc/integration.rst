@@ -128,7 +128,8 @@ flow/pxd_top/bumps.tcl computes the array from the die, flow/pxd_top/pdn.tcl dra
 The top's IR run is fed at three points along each of the three straps of its net under every pad (``make top-sources-check`` holds signoff/pxd_top.toml to them).
 
 Rows 0 and 1 lie over the tile row and row 2 over the spine.
-Each tile has one bump column over it, except where a column falls in the 7.986 um channel between tiles 1 and 2 or 5 and 6, whose pads then lie partly over both neighbours (Virus power below).
+The centre of one bump column lies over each tile.
+Columns 2 and 7 fall in the channels between tiles 1 and 2 and between tiles 5 and 6, and their pads lie partly over both neighbours (Virus power and IR below).
 
 Layers and blockages
 ~~~~~~~~~~~~~~~~~~~~
@@ -162,7 +163,7 @@ Layers and blockages
      - not used
 
 The top's LEF obstructs M1 to M9 from x = 0.54 to 500.592 um over the whole height (``write_abstract_lef -bloat_occupied_layers``), so the chip routes no signal across the block.
-Its supply pins are the VDD and VSS shapes on every layer, and the chip joins them on M9 at the bumps.
+Its supply pins are the VDD and VSS shapes of its grid from M1 to M9, and the chip joins them on M9 at the bumps.
 The tile's LEF obstructs M1 to M5 and M6 outside the bands, keeping one minimum M6 spacing clear beside each band, and its supply pins are 13 M6 straps for each net.
 
 Clock
