@@ -60,7 +60,7 @@ $(eval $(call top_digest,place,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,pins.tc
 $(eval $(call top_digest,cts,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,clock_tree.tcl post_cts.tcl)))
 $(eval $(call top_digest,route,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,pre_global_route.tcl post_global_route.tcl)))
 $(eval $(call top_digest,final,$(TOP_SETTINGS) $(TOP_HOOKS)/final_report.tcl $(TILE_GDS)))
-$(eval $(call top_digest,eco,$(TOP_SETTINGS) $(TOP_HOOKS)/eco.tcl))
+$(eval $(call top_digest,eco,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,eco_extract.tcl eco.tcl)))
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -94,11 +94,12 @@ $(TOP_STAMPS)/final.done: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.md5 | $
 	$(TOP_ORFS) do-gds
 	touch $@
 
-# The ECO starts again from the routed database each time and extracts it
-# itself. It routes every signal net again, at TOP_ECO_CORES threads, since it
-# runs alone. Its result takes the place of the fill step's, and the final report
-# and the GDS are made again from it.
+# The ECO starts again from the routed database each time, on its own
+# extraction of it, and routes only the nets that its repair changes. Its
+# result takes the place of the fill step's, and the final report and the GDS
+# are made again from it. It runs alone, at TOP_ECO_CORES threads.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/final.done $(TOP_STAMPS)/eco.md5
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOOKS)/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract
 	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) run RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(TOP_ORFS) do-6_report
 	$(TOP_ORFS) do-gds

@@ -1,14 +1,9 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-# The ECO starts from the routed database and extracts it itself, so that a
-# new ECO needs neither the final report nor its SPEF made again.
 read_db $::env(RESULTS_DIR)/5_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco_routed.spef
-file delete $::env(DESIGN_NAME).totCap
+set start [clock seconds]
 
 # extracted parasitics at both corners, around the SDC
 set spef $::env(RESULTS_DIR)/6_eco_routed.spef
@@ -33,9 +28,8 @@ proc timing_open {label} {
   expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0}
 }
 
-# The extraction above drops the routed wires' patches, so a database
-# written from this session would lose them. With nothing to repair the
-# routed database is taken as it is, as the fill step takes it.
+# With nothing to repair the routed database is taken as it is, as the fill
+# step takes it.
 if {![timing_open "routed"]} {
   utl::info FLW 432 "nothing to repair"
   file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
@@ -65,10 +59,12 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
-# No incremental global routing runs during the repair. On the 48 um spine an
-# incremental update inside repair_timing stopped the ECO with GRT-0703 (no
-# routing segment at a pin's position), and every signal net is routed again
-# after the repair anyway, from a global routing of the whole top.
+# Global routing records from here on which nets the repair changes, and
+# routes only those when it ends. The repair itself estimates changed nets
+# from placement (below), so that no incremental update runs inside it: on
+# the 48 um spine one stopped the ECO with GRT-0703 (no routing segment at a
+# pin's position).
+global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*]
 
@@ -157,36 +153,31 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-timing_open "repaired, before routing"
+# These figures rest on placement estimates for every net that the repair
+# made or changed, so they are no measure of the routed result, which is
+# reported after routing, on a new extraction.
+timing_open "repaired, estimated before routing"
 
 # the repaired and legalized database, before its routing
 write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 
-# routing again
-# The detailed router reads the routed database's wires back, but at the top
-# it does not route around them: on a run that kept every wire but those of
-# the changed nets, its first pass reached 2.9 million violations and it
-# stopped on a broken net between a port and a tile pin (checkConnectivity,
-# depth_primitive[183]). So every signal net is routed again, globally and
-# then in detail, as in the routing stage, on the repaired placement.
+# routing of the changed nets
+# Only nets whose pins changed or moved lose their wires; every other net
+# keeps its routing. An earlier version routed every signal net again after
+# a repair, and on the spine that turned one slew violation into 52 others.
 set after [net_pins]
-set touched 0
-set wires 0
+set touched {}
 dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    incr touched
-  }
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr wires
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend touched $name
   }
 }
-utl::info FLW 433 "$touched nets changed; the wires of all $wires routed signal nets are removed"
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-# global routing of every net, with the routing stage's settings
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+utl::info FLW 433 "[llength $touched] nets changed and routed again: [lrange [lsort $touched] 0 19][expr {[llength $touched] > 20 ? " ..." : ""}]"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # The router can stop on a pin that it finds no access point for
 # (DRT-1231), on a net next to the changed cells. Each such pin's cell and its
@@ -274,3 +265,13 @@ check_placement -verbose
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# the routed result, on a new extraction after the database is written,
+# since extraction drops the wires' patches
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_eco_final.spef
+file delete $::env(DESIGN_NAME).totCap
+read_parasitics $::env(RESULTS_DIR)/6_eco_final.spef
+timing_open "after routing"
+report_check_types -max_slew -max_capacitance -violators
+utl::info FLW 438 [format "ECO in %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
