@@ -179,6 +179,21 @@ dict for {name pins} $after {
 utl::info FLW 433 "[llength $touched] nets changed and routed again: [lrange [lsort $touched] 0 19][expr {[llength $touched] > 20 ? " ..." : ""}]"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# The detailed router routes every net with a non-default rule again, wires
+# and all: on the trial top it moved all 44 clock nets with the tree's rule,
+# and the clock arrival at egress 1's port registers rose by up to 28 ps. The
+# rule is taken off those nets while the router runs, so that it keeps their
+# wires, and put back after.
+set held_rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend held_rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+utl::info FLW 439 "[expr {[llength $held_rules] / 2}] nets with a non-default rule held during detailed routing"
+
 # The router can stop on a pin that it finds no access point for
 # (DRT-1231), on a net next to the changed cells. Each such pin's cell and its
 # neighbours in the row are written to the log. New or resized neighbours
@@ -257,6 +272,10 @@ for {set attempt 1} {1} {incr attempt} {
     utl::info FLW 437 "[llength $padded] new or resized neighbours placed again with padding"
   }
   global_route -end_incremental
+}
+
+foreach {net rule} $held_rules {
+  $net setNonDefaultRule $rule
 }
 
 filler_placement $::env(FILL_CELLS)
