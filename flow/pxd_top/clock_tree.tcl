@@ -128,10 +128,40 @@ foreach side {north south} {
     set members($k,$side) {}
   }
 }
+
+# A register more than 15 um from every other register on its side of the
+# trunk gets a branch of its own, with the branch buffer beside it, so that
+# no leaf wire crosses the egress to reach it. The egresses' output registers
+# are kept with their group by the pin placement (pins.tcl); this catches any
+# register that placement still leaves apart. The wire from the trunk to such
+# a branch is a clock net without registers, which the router keeps on M4 to
+# M7 (pre_global_route.tcl).
+set isolation 15.0
+set single_pins {}
 foreach iterm $register_pins {
   lassign [centre $iterm] x y
+  set nearest Inf
+  foreach other $register_pins {
+    lassign [centre $other] other_x other_y
+    if {$other eq $iterm || ($other_y < $trunk_y) != ($y < $trunk_y)} continue
+    set nearest [expr {min($nearest, abs($other_x - $x) + abs($other_y - $y))}]
+  }
+  if {$nearest > $isolation} {
+    lappend single_pins $iterm
+    continue
+  }
   set side [expr {$y < $trunk_y ? "south" : "north"}]
   lappend members([nearest_column $x $columns],$side) $iterm
+}
+set index 0
+foreach iterm $single_pins {
+  lassign [centre $iterm] x y
+  set name clock_single_$index
+  set net [clock_buffer $name BUFx4f_ASAP7_75t_L $x $y [lindex $column_nets [nearest_column $x $columns]]]
+  $iterm connect $net
+  lappend leaf_nets $name
+  dict set ::clock_groups $name [list registers [list [[$iterm getInst] getName]]]
+  incr index
 }
 foreach side {north south} {
   for {set k 0} {$k < 8} {incr k} {
@@ -149,8 +179,8 @@ foreach side {north south} {
     dict set ::clock_groups $name [list registers [lmap iterm $group {[$iterm getInst] getName}]]
   }
 }
-utl::info FLW 402 [format "clock trunk at y %.2f um to %d columns, %d gate and %d register branches" \
-  $trunk_y [llength $column_nets] [llength $gate_pins] [expr {[llength $leaf_nets] - [llength $gate_pins]}]]
+utl::info FLW 402 [format "clock trunk at y %.2f um to %d columns, %d gate and %d register branches, %d of them for a single register" \
+  $trunk_y [llength $column_nets] [llength $gate_pins] [expr {[llength $leaf_nets] - [llength $gate_pins]}] [llength $single_pins]]
 
 # The tree builder works below the branch buffers only, and the trunk is left
 # as it is.

@@ -76,6 +76,12 @@ for {set chain 0} {$chain < 4} {incr chain} {
 
 # warp links above their egress, and each credit return at the end of its
 # egress nearer the arbitration block
+# The valid and last ports sit beside the credit return, over the egress's
+# ungated control registers. Left to the pin placer anywhere above the egress,
+# they took their registers along: in run full_signoff_margin four of the
+# eight warp_valid registers sat 30 to 35 um from every other ungated register
+# of their egress, and the leaf wire to egress 6's reached 68.7 ps of clock
+# slew at TT against the 60 ps limit.
 set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "pxd_tile"} {
@@ -93,8 +99,13 @@ foreach entry [lsort -integer -index 0 $tiles] {
   set credit_x [expr {double([nearest_track $m5_tracks [expr {$credit_x * $dbu}]]) / $dbu}]
   place_pin -pin_name "credit_return\[$k\]" -layer M5 -location [list $credit_x $die_height] \
     -pin_size $pin_size -force_to_die_boundary
+  set inward [expr {$xhi < $middle ? -1.0 : 1.0}]
+  foreach name [list "warp_valid\[$k\]" "warp_last\[$k\]"] offset {1.0 2.0} {
+    set x [expr {double([nearest_track $m5_tracks [expr {($credit_x + $inward * $offset) * $dbu}]]) / $dbu}]
+    place_pin -pin_name $name -layer M5 -location [list $x $die_height] -pin_size $pin_size -force_to_die_boundary
+  }
 
-  set names [list "warp_valid\[$k\]" "warp_last\[$k\]"]
+  set names {}
   for {set bit 0} {$bit < 140} {incr bit} {
     lappend names "warp_data\[[expr {$k * 140 + $bit}]\]"
   }

@@ -2,6 +2,26 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 
+# gate branch buffers beside their gates
+# The clock stage moves each egress's clock gate towards the middle of its
+# registers, and the branch buffer placed at the gate before the tree stays
+# behind: in run full_signoff_margin eight gate buffers drove 25 to 32 um of
+# wire to their gate's clock pin. Each buffer is put back next to its gate.
+set moved_buffers 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clock_gate_\d+_buffer$} [$inst getName]]} continue
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set gate [$iterm getInst]
+    if {$gate eq $inst || ![string match ICG* [[$gate getMaster] getName]]} continue
+    set box [$gate getBBox]
+    $inst setLocation [$box xMax] [$box yMin]
+    $inst setPlacementStatus PLACED
+    incr moved_buffers
+  }
+}
+detailed_placement
+utl::info FLW 415 "$moved_buffers gate branch buffers placed beside their gates"
+
 # tile insertion delay
 # The tile's registers follow its clock pin by the mean of the shortest and
 # the longest clock path in its timing view.

@@ -7,3 +7,9 @@
 # margin is set here, for this stage alone, so that placement's repair is
 # unchanged.
 set ::env(SLEW_MARGIN) 30
+
+# Clock nets that drive no register (the trunk, and the wires from it to the
+# branch buffers and chains) are routed on M4 to M7, which have under half
+# the resistance of M2 and M3 a micron, the trees being built with M5's
+# values. The router keeps nets with registers on them on the signal layers.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
