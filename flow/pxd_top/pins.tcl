@@ -59,8 +59,10 @@ set track [nearest_track $m5_tracks [expr {$die_width * $dbu / 2}]]
 place_pin -pin_name clk -layer M5 -location [list [expr {double($track) / $dbu}] $die_height] \
   -pin_size $pin_size -force_to_die_boundary
 
-# Reset and scan enable enter next to the clock, above the arbitration block
-# that holds the reset synchronizer.
+# Reset enters next to the clock, above the arbitration block that holds the
+# reset synchronizer. scan_enable reaches the tiles' pins through buffers
+# only, so the loop above has placed it already, over tile 7's pin, and this
+# constraint leaves it there.
 set middle [expr {$die_width / 2}]
 set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$middle - 20}] [expr {$middle + 20}]] \
   -pin_names {rst_n scan_enable}
