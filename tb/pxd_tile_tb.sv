@@ -452,6 +452,11 @@ module pxd_tile_tb;
         token.latest = occupancy(at_edge) < QUEUE_ENTRIES ? reach_low + 2 : NEVER;
         open_flush_id = token.id;
         open_flush_edge = -1;
+        // one restart, one flush_idle and no settling write fix the edge
+        if (since_low == since_high && flush_low == flush_high && reach_high > settle_floor
+            && token.latest < NEVER && token.latest != token.earliest)
+          fail($sformatf("idle flush due from edge %0d to %0d, where both idle bounds give one edge",
+                         token.earliest, token.latest));
       end
       if (trace)
         $display("TRACE edge %0d: model issues %s for row %0d: %s", at_edge, token.warp.kind.name(), row_id,
