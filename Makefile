@@ -10,6 +10,7 @@ help:
 	@echo "make function   lock, design and bench at both levels"
 	@echo "make mutants    mutants at both levels"
 	@echo "make model      protocol models (outside CI)"
+	@echo "make proofs     unbounded proofs of the tile's tag-buffer bounds (outside CI)"
 	@echo "make xcheck     four-state simulation: no control output unknown after reset"
 	@echo "make vt-check   SLVT share of the final tile and top"
 	@echo "make signoff    both levels to GDS, the whole sign-off of each, the own checks and the hand-off views"
@@ -18,6 +19,7 @@ help:
 -include flow/flow.mk
 -include flow/top.mk
 -include model/model.mk
+-include formal/proofs.mk
 
 # landing checks
 test:
