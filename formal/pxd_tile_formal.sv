@@ -243,8 +243,6 @@ module pxd_tile_formal
   logic [4:0] live_count;
   logic [4:0] end_marks;
 
-  // counted in a chain like the prefix counts below, which the solvers
-  // compare step by step, where two adder trees would have to be matched whole
   always_comb begin
     open_count = '0;
     ended_count = '0;
@@ -360,6 +358,8 @@ module pxd_tile_formal
   end
 
   // properties
+  // The bound and the full flag are sampled at each edge like the sums above,
+  // which covers every state because the clock never stops.
   always_comb begin
     if (counts_checked) begin
       live_bound: assert (live_bounded);
