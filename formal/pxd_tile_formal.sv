@@ -1,7 +1,8 @@
 module pxd_tile_formal
   import pxd_pkg::*;
 #(
-  parameter int LIVE_BOUND = 2 * (WARP_QUEUE_DEPTH + 1)
+  parameter int LIVE_BOUND = 2 * (WARP_QUEUE_DEPTH + 1),
+  parameter bit ENTRY_14_UNUSED = 1'b0
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
@@ -364,6 +365,14 @@ module pxd_tile_formal
     if (counts_checked) begin
       live_bound: assert (live_bounded);
       tag_available: assert (buffer_available);
+    end
+  end
+
+  // entry 14 can be allocated as the oldest warp frees two entries, so this
+  // check is only run to show that with a counterexample
+  always_comb begin
+    if (ENTRY_14_UNUSED && reset_seen) begin
+      entry_14_unused: assert (!entry_valid[14]);
     end
   end
 
