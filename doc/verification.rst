@@ -161,7 +161,8 @@ Tag-buffer entry reuse
 ----------------------
 
 The tag buffer gives a new screen tile its lowest free entry, and an entry that is freed too early only shows at the ports when it is given to a new screen tile while the assembly register still names it.
-Because a warp holds at most two screen tiles and the queue holds 6 warps, at most 14 screen tiles are live in a tile, so entries 14 and 15 are never used and the buffer is never full.
+Because a warp holds at most two screen tiles and the queue holds 6 warps, at most 14 screen tiles are live in a tile, so entry 15 is never used and the buffer is never full.
+Entry 14 is used: with 14 entries live, the first row of a screen tile can be taken at the edge at which the oldest warp leaves and frees two entries, and it is then given entry 14.
 Each trial of ``test=tagbuffer`` starts from a reset and runs on every tile at once, tile ``t`` using core ``t`` for its own screen tiles and core ``t + 1`` (modulo 8) for the newer ones.
 Credits are returned one at a time by the bench, so that each step below waits on a known warp.
 
@@ -223,7 +224,61 @@ Every output is read at every edge after reset.
 The runs are ``test=random`` (seeds 1 and 2, tiles 0 and 5), ``test=backpressure`` (rare grants, tile 3), ``test=stream`` (four-quad rows at one a cycle), ``test=flush`` and ``test=reset`` (resets of 3 to 20 edges at every phase of a grant and of a ring round trip).
 With ``flush_idle`` at 1 the bench offers no screen-tile row while a warp is still due, because the issue of the partial warp ahead of a waiting row (interface specification, Warp assembly) is not modelled; ``+offer_waiting`` lifts that guard and the run then fails on the model, not on the tile.
 The bench runs in signoff's mutant check as an extra bench of the tile.
-Its lower idle bound is not tested at its limit. With the bench's comparison of that bound changed from ``>=`` to ``>``, all seven tile runs still pass, so the tile bench alone would not notice that bound reaching ``flush_idle`` one idle cycle late.
+When both idle bounds restart at the same edge and count against one ``flush_idle`` value, with no configuration write still settling, the specification fixes the edge of the idle flush, and the bench fails any idle flush that it would accept over more than that one edge.
+This holds the lower idle bound to its limit.
+With the bench's comparison of that bound weakened from ``>=`` to ``>`` in a copy, six of the seven tile runs fail, and only ``test=stream`` still passes.
+
+Formal checks
+-------------
+
+The tile bench cannot show that the tag buffer never fills, because the ports look the same whether or not an entry is left in use.
+``formal/pxd_tile_formal.sv`` therefore states the facts that the tag buffer's bookkeeping rests on as SystemVerilog assertions on the tile's own RTL, through hierarchical references from a wrapper that instantiates ``pxd_tile``.
+The checks start at the first edge with the tile in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Assertion
+     - Rule
+   * - ``live_bound``
+     - At most 2 x (``WARP_QUEUE_DEPTH`` + 1) = 14 entries are valid, at queue depth 6.
+   * - ``issue_a_open``, ``issue_b_open``
+     - A warp written to the queue names no entry whose ended flag is set, unless that entry is allocated again at the same edge.
+   * - ``tag_available``
+     - ``tag_available`` is never low.
+
+``live_bound`` and ``tag_available`` are checked on the values sampled at each edge, one edge late, which covers every state because every state is followed by an edge.
+Every input is free except ``scan_enable``, which is assumed low as in functional operation (interface specification, Scan).
+Rows, configuration rows, grants, ring packets and ``rst_n`` may change in any cycle, which covers resets in mid-traffic.
+The clock gates are read through the kit cell's behavioural model in ``tb/cells``, and ``formalff -declockgate`` turns each gated register into a register with an enable on ``clk``.
+The script fails if a latch or a second clock is left.
+
+k-induction needs the rules below as well, and they are checked together with the three above.
+Each ended entry has exactly one end mark in the queue, so the count of ended entries is kept as a chain of prefix counts, each checked against its neighbour, and matched against a counter of end marks issued less those retired.
+A standalone check of the step that counts all 16 entries against the six queue entries in one state was still unsolved by ``z3`` after 10 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Group
+     - Rules
+   * - Warp queue
+     - Pointers in range and consistent with the occupancy. A queued warp names valid entries, and different ones as A and B. Its end marks name ended entries, and no younger queued warp names an entry after its end mark.
+   * - Assembly register
+     - The A and B records name valid entries without the ended flag, B only behind an ended A. ``row_first`` is set exactly when no open screen tile is recorded, and a nonzero fill has an A.
+   * - Entries
+     - An entry's warp count equals the queued warps that name it. A valid entry with the ended flag has its end mark queued, and one without it is recorded as A or B.
+   * - Counts
+     - At most the A and B records are open, the ended entries equal the queued end marks, and the queue holds at most 12 end marks. These sums are checked one edge late, where the state of each entry is already a premise.
+
+``make proofs`` runs the k-induction (SBY, ``smtbmc z3``, depth 3) and fails unless SBY reports a pass within ``PROOF_SECONDS`` (one hour by default).
+``make proofs-bad-bound`` runs the same file with the bound at 13 as a bounded check (``abc bmc3``, replayed with ``z3``) and passes only when ``live_bound`` fails with a counterexample trace.
+``cd formal && sby -f pxd_tile.sby bounded`` checks every assertion at the real bound to depth 40 from reset (``abc bmc3``).
+``cd formal && sby -f pxd_tile.sby entry_14`` checks in the same way that entry 14 is never valid and is kept to show the opposite with a counterexample.
+``make proofs`` has not passed yet, because the induction step was still undecided when it was stopped, and it is therefore not among the landing checks.
+The results are recorded in ``runs/mutants.rst``.
 
 Running
 -------

@@ -404,3 +404,12 @@ Overflow and DRC counts come from routing and are blank before it.
      - 0
      - 0
      - 3,328
+   * - ``tile_mut``
+     - tile
+     - lock, design, bench, coverage and mutants with the formal checks written and the tile bench's idle bound held to its limit (runs/mutants.rst): all draw open at 23 of 30, control draw passed
+     -
+     -
+     -
+     -
+     -
+     -

@@ -120,3 +120,145 @@ Not checked
 
 The arguments above rest on the RTL as it stands and on T1, and were not proved by a tool.
 No mutant outside these two draws was run.
+
+Third attempt: the facts under the arguments
+--------------------------------------------
+
+The arguments for the seven survivors rest on three facts of the RTL: at most 14 tag-buffer entries are valid, no warp written to the queue names an entry whose ended flag is set, and ``tag_available`` never falls.
+They are now stated as assertions on the tile's RTL in ``formal/pxd_tile_formal.sv`` (``live_bound``, ``issue_a_open`` and ``issue_b_open``, ``tag_available``), with the invariants that k-induction needs, as the verification document describes under Formal checks.
+The only assumption is ``scan_enable`` low.
+Every other input is free, so resets in any cycle, grants held low for any time, partial screen tiles and back-to-back end rows are all among the sequences that the checks consider.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 20 36
+
+   * - Check
+     - Command
+     - Engine
+     - Result
+   * - Three facts and their invariants, unbounded
+     - ``make proofs``
+     - SBY ``smtbmc z3``, k-induction, depth 3
+     - Base case passed in 2 s; the induction step was still undecided on its first query after 60 min, the default ``PROOF_SECONDS``, and was stopped by hand because the run had started before that limit was added, so ``make`` failed
+   * - Same assertions to depth 40
+     - ``sby -f pxd_tile.sby bounded`` in ``formal/``
+     - ``abc bmc3``
+     - No assertion fails in the first 40 steps from reset (27 min 52 s)
+   * - Bound lowered to 13
+     - ``make proofs-bad-bound``
+     - ``abc bmc3``, trace by ``z3``
+     - ``live_bound`` fails at step 18 with a trace, as required (5 min 23 s)
+   * - Entry 14 never valid
+     - ``sby -f pxd_tile.sby entry_14`` in ``formal/``
+     - ``abc bmc3``, trace by ``z3``
+     - ``entry_14_unused`` fails at step 18 with a trace (5 min 3 s)
+
+.. code-block:: text
+
+   SBY [.../pxd_tile_bad_bound] summary: engine_0 (abc bmc3) returned FAIL
+   SBY [.../pxd_tile_bad_bound] summary:   failed assertion pxd_tile_formal.live_bound at pxd_tile_formal.sv:365.7-365.41 step 18
+   SBY [.../pxd_tile_entry_14] summary:   failed assertion pxd_tile_formal.entry_14_unused at pxd_tile_formal.sv:375.7-375.50 step 18
+
+The counterexample for 13 takes a one-row screen tile at nearly every edge from edge 2 after reset, with ``xbar_grant`` low.
+Two such screen tiles on one core share each warp as A and B, both with end marks, so six warps fill the queue by edge 15, and the assembly register records two more screen tiles at edge 17, which makes 14 valid entries.
+The counterexample for entry 14 goes on from the same state: the first row of the next screen tile is taken at the edge at which the oldest warp leaves and frees entries 0 and 1, so entry 14 is allocated while entries 2 to 13 stay valid.
+The second attempt's statement that no allocation is ever made above entry 13 is therefore wrong.
+No survivor sits in entry 14, and entry 15 still needs 15 valid entries before it can be allocated, so the arguments for the survivors stand.
+
+The unbounded proof did not finish.
+
+.. code-block:: text
+
+   ##   0:00:03  Trying induction in step 2..
+   ##   0:30:03  waiting for solver (30 minutes)
+   SBY 13:02:54 [.../pxd_tile_prove] engine_0.induction: terminating process
+   make: *** [formal/proofs.mk:7: proofs] Error 1
+
+A first form of the invariants counted all 16 entries against all six queue entries in one state, and a standalone combinational check of that counting step alone was still unsolved by ``z3`` after 10 minutes.
+The count of ended entries is therefore kept as a chain of prefix counts and a counter of end marks issued less those retired, so that each step compares neighbours, and the sums over all entries are checked one edge late.
+The induction step was still undecided in that form.
+``abc pdr``, run by hand on the conjunction of all assertions in the model that SBY writes for the proof, had 14,000 clauses in frame 6 after 4 minutes and was stopped, which suggests that the set still lacks an invariant.
+
+Port sequences
+~~~~~~~~~~~~~~
+
+No new sequence was found that shows a survivor, and none was added to the bench.
+For each survivor, the sequence needs one of the states below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Mutant
+     - What a port sequence must reach
+     - Status
+   * - 9
+     - A warp naming entry 5 issued at the edge at which entry 5's last warp retires with its ended flag set
+     - Ruled out by ``issue_a_open`` and ``issue_b_open``
+   * - 11, 14, 27
+     - The buffer full with one entry (2, 13 or 6) kept for good, which takes 16 valid entries
+     - With the kept entry this needs 15 live screen tiles, ruled out by ``live_bound``
+   * - 12
+     - The first row of a screen tile taken with a flush while the buffer is full
+     - Ruled out by ``tag_available``
+   * - 20, 22
+     - A warp naming entry 15, which is allocated only with entries 0 to 14 valid
+     - Ruled out by ``live_bound``
+
+The status column holds only as far as the three facts hold. They and every invariant hold in the first 40 steps from reset, and the unbounded check has not decided them.
+
+Tile bench idle bound
+~~~~~~~~~~~~~~~~~~~~~
+
+The tile bench's lower idle bound was not tested at its limit (verification document, Tile bench).
+The bench now fails an idle flush whose two bounds share one restart edge, one ``flush_idle`` value and no settling write, but still span more than one edge.
+With the lower bound's comparison weakened from ``>=`` to ``>`` in a copy of the bench, six of the seven tile runs fail, for example:
+
+.. code-block:: text
+
+   +test=random +seed=1: ERROR edge 79: idle flush due from edge 81 to 82, where both idle bounds give one edge
+   +test=flush +seed=5: ERROR edge 133: idle flush due from edge 135 to 136, where both idle bounds give one edge
+   +test=stream +seed=4: BENCH PASS
+
+The bench as committed passes all seven runs.
+
+Result
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - After
+     - Bar
+   * - ``pxd_tile`` mutants, all
+     - 23 of 30
+     - 23 of 30
+     - 26
+   * - ``pxd_tile`` mutants, control
+     - 15 of 20
+     - 15 of 20
+     - 14
+
+The run ``tile_mut`` (``signoff run signoff/pxd_tile.toml --only lock,design,bench,coverage,mutants -j 2``, on two cores while a proof took the third) gave:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  bench        15 of 15 items passed, 120 s
+   PASS  coverage     3 of 3 items passed, 121 s
+   OPEN  mutants      1 of 2 items passed, 416 s
+         fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+
+The survivors are the same seven, 9, 11, 12, 14, 20, 22 and 27, and the control draw keeps its five (90, 95, 96, 102 and 106).
+``signoff run --only lock,design,bench`` passes at both levels with the changed bench (runs ``tile_fn`` and ``top_fn``).
+
+Not checked
+~~~~~~~~~~~
+
+The three facts were not proved without a bound, so the survivors' arguments still rest on reasoning, now backed by a bounded check of 40 steps from reset.
+``make proofs`` does not pass and is not in the landing checks.
+The mutants themselves were not run under the formal checks.
