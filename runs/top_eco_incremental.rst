@@ -45,13 +45,13 @@ Nets whose routing changed were counted by comparing each net's routing in the D
      - 150 (the 44 clock nets with the tree's rule, 7 other clock nets and 99 signal nets)
      - 29.7 min at 6 threads, 25.6 GB, 5 iterations (209, 162, 162, 4, 0 violations)
      - setup +19.6 ps, hold +12.3 ps, no slew or capacitance violation
-     - routing, LVS, electrical and slack pass; port skew 53.7 ps at SS against 50 ps (76 of 1,149 port registers over), from the clock nets routed again
+     - routing, LVS, electrical and slack pass; port skew 53.7 ps at SS against 50 ps (76 of 1,149 port registers over)
    * - changed nets only, rule nets held, 29412cf
      - 3
      - 2 (net17463, the repaired net, and net18255 beside it), and the 2 new nets
      - 16.3 min at 12 threads, 27.5 GB, 4 iterations (49, 2, 2, 0)
      - setup +19.6 ps, hold +12.2 ps, no slew or capacitance violation
-     - see below
+     - routing, DRC, LVS, electrical and slack pass; port skew 53.4 ps at SS, the same 76 port registers over
 
 The whole ECO took 20.3 min at 12 threads, against about 40 min for the full reroute at 14.
 The router still visits the whole die in each iteration, so its time follows the size of the top, not of the change, and memory is much the same.
@@ -60,7 +60,20 @@ Sign-off of the result of 29412cf (``--only routing,drc,lvs,clocks,electrical,sl
 
 .. code-block:: text
 
-   RESULT_PLACEHOLDER
+   PASS  electrical   13 of 13 items passed, 258 s
+   PASS  slack        30 of 30 items passed, 259 s
+   PASS  lvs          7 of 7 items passed, 370 s
+   PASS  routing      6 of 6 items passed, 926 s
+   FAIL  clocks       9 of 11 items passed, 1373 s
+           fail port_skew/func/SS/clk: 0.053389 ns (at most 0.05), g_core[1].u_egress/warp_data[53]$_SDFF_PN0_/CLK at 0.5468, mean 0.4934; 76 of 1149 port registers over
+   PASS  drc          3 of 3 items passed, 3447 s
+   figures: wire_length_um=8.1121e+05 period_ns=1 setup_slack_ns=0.041505 hold_slack_ns=0.012178
+
+The port skew miss is not the ECO's.
+The routed database of ``top_clock_single``, taken through the final report without any ECO and judged by ``--only clocks``, reads 53.408 ps at the same register with the same 76 over.
+The full reroute of that trial happened to bring it to 25.1 ps, and it was not seen then.
+In that tree the gate branch buffers stood up to 32 um from their gates (runs/top_clock_pins.rst), egress 1's among them; the flow now puts them back beside their gates, and ``top_clock_pins`` read 29.3 ps.
+The ``clocks`` group also failed on its pending row, which the tree of ``top_clock_single`` no longer needed.
 
 The tile's ECO (flow/pxd_tile/eco.tcl) already removed only the wires of nets whose pins changed, read its parasitics from the final report's SPEF and never extracted in its own session, so it was left as it is.
 Its repair path has not run since run ``tile_eco`` (runs/tile_eco.rst), since the tile has had nothing to repair.
