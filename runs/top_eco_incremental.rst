@@ -72,7 +72,9 @@ Sign-off of the result of 29412cf (``--only routing,drc,lvs,clocks,electrical,sl
 The port skew miss is not the ECO's.
 The routed database of ``top_clock_single``, taken through the final report without any ECO and judged by ``--only clocks``, reads 53.408 ps at the same register with the same 76 over.
 The full reroute of that trial happened to bring it to 25.1 ps, and it was not seen then.
-In that tree the gate branch buffers stood up to 32 um from their gates (runs/top_clock_pins.rst), egress 1's among them; the flow now puts them back beside their gates, and ``top_clock_pins`` read 29.3 ps.
+Its cause was not traced.
+The registers over are behind egress 1's clock gate, and in ``full_signoff_margin``, whose placement that trial kept, the gate branch buffers stood 25 to 32 um from their gates, egress 1's at 30.5 um (runs/top_clock_pins.rst).
+The flow now puts them back beside their gates, and ``top_clock_pins`` read 29.3 ps.
 The ``clocks`` group also failed on its pending row, which the tree of ``top_clock_single`` no longer needed.
 
 The tile's ECO (flow/pxd_tile/eco.tcl) already removed only the wires of nets whose pins changed, read its parasitics from the final report's SPEF and never extracted in its own session, so it was left as it is.
