@@ -96,7 +96,7 @@ A bench run is named by its plusargs in designs/pxd_top.json.
      - A warp holds at most two screen tiles, so at most 2 x (queue depth + 1) screen tiles can be live in a tile (10 at depth 4, 14 at depth 6). The 16-entry tag buffer can never fill, and its full condition is never reached.
      - low
      - None in function: the 16 entries are the specification's. The full condition stays as a guard and is recorded as unreachable.
-     - ``test=tagbuffer`` reports the largest number of screen tiles in flight
+     - ``test=tagbuffer`` reports the largest number of screen tiles in flight, and ``make proofs`` proves the bound of 14 and the never-full buffer at depth 6 on the tile's RTL
    * - P1
      - Found in the power comparison of the routed tile: a fully covered row fills its own warp, so the virus is accepted at one row every two cycles while the sustained workload's four-quad rows stream every cycle. The assembly register and its clock tree are loaded half as often, and the tile draws 0.996 of the workload's power (0.718 in the scatter's registers).
      - medium

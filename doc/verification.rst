@@ -248,15 +248,13 @@ The checks start at the first edge with the tile in reset.
    * - ``tag_available``
      - ``tag_available`` is never low.
 
-``live_bound`` and ``tag_available`` are checked on the values sampled at each edge, one edge late, which covers every state because every state is followed by an edge.
 Every input is free except ``scan_enable``, which is assumed low as in functional operation (interface specification, Scan).
 Rows, configuration rows, grants, ring packets and ``rst_n`` may change in any cycle, which covers resets in mid-traffic.
 The clock gates are read through the kit cell's behavioural model in ``tb/cells``, and ``formalff -declockgate`` turns each gated register into a register with an enable on ``clk``.
 The script fails if a latch or a second clock is left.
 
-k-induction needs the rules below as well, and they are checked together with the three above.
+The three facts are not inductive alone, and they are proved together with the rules below.
 Each ended entry has exactly one end mark in the queue, so the count of ended entries is kept as a chain of prefix counts, each checked against its neighbour, and matched against a counter of end marks issued less those retired.
-A standalone check of the step that counts all 16 entries against the six queue entries in one state was still unsolved by ``z3`` after 10 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -270,14 +268,61 @@ A standalone check of the step that counts all 16 entries against the six queue 
      - The A and B records name valid entries without the ended flag, B only behind an ended A. ``row_first`` is set exactly when no open screen tile is recorded, and a nonzero fill has an A.
    * - Entries
      - An entry's warp count equals the queued warps that name it. A valid entry with the ended flag has its end mark queued, and one without it is recorded as A or B.
-   * - Counts
-     - At most the A and B records are open, the ended entries equal the queued end marks, and the queue holds at most 12 end marks. These sums are checked one edge late, where the state of each entry is already a premise.
+   * - Totals
+     - At most the A and B records are open, the ended entries equal the queued end marks, the queue holds at most 12 end marks, and the valid entries are the open ones plus the ended ones.
 
-``make proofs`` runs the k-induction (SBY, ``smtbmc z3``, depth 3) and fails unless SBY reports a pass within ``PROOF_SECONDS`` (one hour by default).
+Proof
+~~~~~
+
+All 184 assertions together form one inductive invariant, which holds after reset because every assertion waits for ``reset_seen``.
+Its induction step is split over ten SBY tasks in ``formal/pxd_tile.sby``, because ``z3`` did not decide the step with every assertion as a goal within an hour, while each group alone takes seconds to minutes.
+Each task keeps one group as its goals and turns every other assertion into an assumption:
+
+- In the nine ``step_`` tasks the other assertions are delayed by one edge (``chformal -delay 1``), so they constrain only the state before the edge. The task's k-induction at depth 1 then shows that its group holds after any edge before which every assertion held.
+- The ``totals`` task keeps the totals and the three facts as goals and assumes the other assertions in the same state. It shows that they hold in any state in which the other assertions hold and before which every assertion held.
+
+Together the tasks show that when every assertion holds at one edge, every assertion holds at the next, so the invariant holds in every state reached from reset.
+The split is sound only as this whole: a task that passes alone proves nothing, because its assumptions are proved by the other tasks.
+The proof tasks set ``assume_early off``, because SBY otherwise bypasses the registers that delay an assumption (``chformal -early``), which would let each group assume the others in the same state and make the split circular.
+``make proofs`` also fails if a step task's model has lost those registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Task
+     - Goals
+   * - ``step_queue``
+     - ``occupancy_range``, ``read_pointer_range``, ``pointers_agree``
+   * - ``step_slots``
+     - ``slot_a_live``, ``slot_b_live``, ``slot_a_b_differ``, ``end_a_ended``, ``end_b_ended``
+   * - ``step_order``
+     - ``end_a_last``, ``end_b_last``
+   * - ``step_assembly``
+     - ``fill_has_a``, ``first_row_opens``, ``a_live``, ``b_after_ended_a``, ``b_live``
+   * - ``step_entries``
+     - ``count_matches_queue``
+   * - ``step_marks``
+     - ``ended_end_queued``, ``open_is_recorded``
+   * - ``step_chain``
+     - ``ended_step``
+   * - ``step_ends``
+     - ``ends_in_queue``, ``ends_in_buffer``
+   * - ``step_issue``
+     - ``issue_a_open``, ``issue_b_open``
+   * - ``totals``
+     - ``open_fits``, ``ended_fits``, ``marks_fit``, ``live_split``, ``live_bound``, ``tag_available``
+
+The proof tasks make nine tile signals free in every cycle (``cutpoint``): the configuration values ``hash_mask0`` to ``hash_mask2``, ``core_map``, ``flush_idle`` and ``merge_enable`` as the tile reads them, the row's ``row_occupied`` and ``row_core``, and ``a_core``, the A record's core read from the tag buffer.
+They only choose how many quads a row adds, which core a screen tile goes to, and whether a split or an idle flush is due.
+A free value lets the proof consider every sequence that the tile can make and more, so a pass holds for the tile, and 305 of the model's 585 register bits drop out (the ring, the configuration registers, the row's coverage and tag, and the entries' cores).
+The bounded tasks keep the whole tile.
+
+``make proofs`` runs the ten tasks (SBY, ``smtbmc z3``) and fails unless every task reports a pass within ``PROOF_SECONDS`` (one hour by default), and ``make -j2 proofs`` runs two at a time.
 ``make proofs-bad-bound`` runs the same file with the bound at 13 as a bounded check (``abc bmc3``, replayed with ``z3``) and passes only when ``live_bound`` fails with a counterexample trace.
 ``cd formal && sby -f pxd_tile.sby bounded`` checks every assertion at the real bound to depth 40 from reset (``abc bmc3``).
 ``cd formal && sby -f pxd_tile.sby entry_14`` checks in the same way that entry 14 is never valid and is kept to show the opposite with a counterexample.
-``make proofs`` has not passed yet, because the induction step was still undecided when it was stopped, and it is therefore not among the landing checks.
+``make proofs`` is not among the landing checks.
 The results are recorded in ``runs/mutants.rst``.
 
 Running

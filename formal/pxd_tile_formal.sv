@@ -329,42 +329,21 @@ module pxd_tile_formal
     end
   end
 
-  // Sums over all entries are checked one edge late, where the state of every
-  // entry is already a premise of the induction step.
-  logic counts_checked = 1'b0;
-  logic open_fits;
-  logic ended_fits;
-  logic marks_fit;
-  logic live_split;
-  logic live_bounded;
-  logic buffer_available;
-
-  always_ff @(posedge clk) begin
-    counts_checked <= reset_seen;
-    open_fits <= open_count <= 5'(a_valid) + 5'(b_valid);
-    ended_fits <= ended_count == ended_below[TAG_BUFFER_ENTRIES];
-    marks_fit <= end_marks <= 5'(2 * WARP_QUEUE_DEPTH);
-    live_split <= live_count == open_count + ended_count;
-    live_bounded <= live_count <= 5'(LIVE_BOUND);
-    buffer_available <= u_tile.tag_available;
-  end
-
+  // totals
   always_comb begin
-    if (counts_checked) begin
-      open_fits_held: assert (open_fits);
-      ended_fits_held: assert (ended_fits);
-      marks_fit_held: assert (marks_fit);
-      live_split_held: assert (live_split);
+    if (reset_seen) begin
+      open_fits: assert (open_count <= 5'(a_valid) + 5'(b_valid));
+      ended_fits: assert (ended_count == ended_below[TAG_BUFFER_ENTRIES]);
+      marks_fit: assert (end_marks <= 5'(2 * WARP_QUEUE_DEPTH));
+      live_split: assert (live_count == open_count + ended_count);
     end
   end
 
   // properties
-  // The bound and the full flag are sampled at each edge like the sums above,
-  // which covers every state because the clock never stops.
   always_comb begin
-    if (counts_checked) begin
-      live_bound: assert (live_bounded);
-      tag_available: assert (buffer_available);
+    if (reset_seen) begin
+      live_bound: assert (live_count <= 5'(LIVE_BOUND));
+      tag_available: assert (u_tile.tag_available);
     end
   end
 

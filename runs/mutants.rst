@@ -180,6 +180,101 @@ The count of ended entries is therefore kept as a chain of prefix counts and a c
 The induction step was still undecided in that form.
 ``abc pdr``, run by hand on the conjunction of all assertions in the model that SBY writes for the proof, had 14,000 clauses in frame 6 after 4 minutes and was stopped, which suggests that the set still lacks an invariant.
 
+Proof by a split induction step
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No invariant was missing.
+Each group of assertions passes its own induction step at depth 1 when every other assertion is assumed one edge earlier, so the assertions already form an inductive invariant, and only the single step with all of them as goals is too hard for the solvers.
+The runs below were made on the tile with the nine cut points of the verification document (Formal checks), except the first, which has the whole tile.
+``yices`` was used only to find where the time goes and decides nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 18 32
+
+   * - Induction step, all assertions as goals
+     - Engine
+     - Result
+   * - Whole tile, sums one edge late, depth 2
+     - ``smtbmc z3``
+     - Undecided after 5 min, stopped
+   * - Sums one edge late, depth 2
+     - ``smtbmc z3``
+     - Undecided after 11 min, stopped
+   * - Sums in the same state, depth 1
+     - ``smtbmc yices``
+     - Undecided after 3 min, stopped
+   * - All assertions as one output, ``scan_enable`` tied low and no constraint left
+     - ``abc pdr``
+     - 7,717 clauses in frame 6 after 97 s, stopped
+
+The totals follow quickly from the other assertions in the same state, so they are now checked in that state rather than one edge late, and the induction step is split into ten SBY tasks as the verification document describes under Proof.
+The first form of the split left SBY's ``assume_early`` at its default, which bypasses the registers that delay an assumption, so every group assumed the others in the same state and the passes proved nothing.
+A scratch three-bit counter from 0 with the goal ``c != 4`` and the lemma ``c < 4`` shows it: the step passes with ``assume_early`` on and fails with it off, as it must. The counter is not kept in the repository.
+In that form the step with the ended-entry chain and the two end-mark counters as goals together was still undecided after 11 min, so it was split into ``step_chain`` and ``step_ends``.
+The proof tasks now set ``assume_early off``, and every figure below is from that form.
+
+``make -j2 proofs`` passed in 5 min 10 s on two cores, with every task's induction succeeding at depth 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Task
+     - ``smtbmc z3``
+     - Goals
+   * - ``step_queue``
+     - 11 s
+     - 3
+   * - ``step_slots``
+     - 45 s
+     - 30
+   * - ``step_order``
+     - 67 s
+     - 72
+   * - ``step_assembly``
+     - 11 s
+     - 5
+   * - ``step_entries``
+     - 71 s
+     - 16
+   * - ``step_marks``
+     - 27 s
+     - 32
+   * - ``step_chain``
+     - 202 s
+     - 16
+   * - ``step_ends``
+     - 56 s
+     - 2
+   * - ``step_issue``
+     - 12 s
+     - 2
+   * - ``totals``
+     - 20 s
+     - 6
+
+.. code-block:: text
+
+   SBY 14:20:12 [.../pxd_tile_totals] summary: successful proof by k-induction.
+   SBY 14:21:43 [.../pxd_tile_step_chain] summary: successful proof by k-induction.
+   SBY 14:21:43 [.../pxd_tile_step_chain] DONE (PASS, rc=0)
+
+The split fails where it should.
+With ``count_matches_queue`` removed from the assertions, ``step_marks`` fails its induction step in 9 s on ``ended_end_queued`` of entry 11.
+With the bound at 13 in the ``totals`` task alone, its induction fails at once with a state of 13 valid entries, 12 of them ended with 12 end marks in a full queue and one open as A, from which a new screen tile recorded as B makes 14.
+Both runs ended as ``ERROR`` rather than ``FAIL``, because ``smtbmc`` stopped on a sort error in the SMT-LIB model while writing the Yosys witness file after the VCD trace.
+Either status fails ``make proofs``.
+``make proofs-bad-bound`` still fails ``live_bound`` at 13, now at step 17 because the bound is no longer sampled one edge late (9 min 44 s while sharing two cores with the step tasks):
+
+.. code-block:: text
+
+   SBY 14:10:04 [.../pxd_tile_bad_bound] summary:   failed assertion pxd_tile_formal.live_bound at pxd_tile_formal.sv:345.7-345.57 step 17
+
+``entry_14`` still fails at step 18.
+With ``PROOF_SECONDS=20``, ``make proof-step_chain`` stops the undecided task and fails (``Error 124``).
+The ``bounded`` task on the changed file found no failing assertion in 35 min, the first 14 of them shared with ``entry_14``, and was stopped after its log reached ``22 + :``, so it covers about 22 steps from reset rather than 40. The proof covers every depth.
+
 Port sequences
 ~~~~~~~~~~~~~~
 
@@ -206,7 +301,7 @@ For each survivor, the sequence needs one of the states below.
      - A warp naming entry 15, which is allocated only with entries 0 to 14 valid
      - Ruled out by ``live_bound``
 
-The status column holds only as far as the three facts hold. They and every invariant hold in the first 40 steps from reset, and the unbounded check has not decided them.
+The status column holds because the three facts are proved for every state reached from reset (``make proofs``).
 
 Tile bench idle bound
 ~~~~~~~~~~~~~~~~~~~~~
@@ -259,6 +354,6 @@ The survivors are the same seven, 9, 11, 12, 14, 20, 22 and 27, and the control 
 Not checked
 ~~~~~~~~~~~
 
-The three facts were not proved without a bound, so the survivors' arguments still rest on reasoning, now backed by a bounded check of 40 steps from reset.
-``make proofs`` does not pass and is not in the landing checks.
-The mutants themselves were not run under the formal checks.
+The three facts are proved without a bound, but the survivors' arguments from them to each mutant are still reasoning, and the mutants themselves were not run under the formal checks.
+The proof's soundness rests on the argument that joins its ten tasks, not on one SBY run, and on the cut points being free inputs.
+``make proofs`` is not in the landing checks.

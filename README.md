@@ -63,7 +63,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 | `make test` | the landing checks: lock, design and bench at both levels, mutants at both levels, the tile flow through placement with its floorplan and CI gates, early sign-off of both levels' constraints; ends with `N passed, N failed` |
 | `make tile-place`, `make top-place` | a level through placement (the top needs `make tile-abstract` first) |
 | `make model` | the protocol models (outside the landing checks) |
-| `make proofs` | SBY checks of the tile's tag buffer on its RTL (outside the landing checks); `make proofs-bad-bound` shows the live-entry bound failing at 13 |
+| `make proofs` | SBY proof of the tile's tag-buffer bounds on its RTL (outside the landing checks, `make -j2 proofs` for two at a time); `make proofs-bad-bound` shows the live-entry bound failing at 13 |
 | `make signoff` | both levels to GDS, the whole sign-off of each, the own checks and the hand-off views (scripts/full_signoff.sh); passes only on SIGNOFF PASS at both levels; `SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv |
 | `make handoff` | GDS, LEF, Liberty and SPEF for each corner, netlist and SDC for each mode of both levels, the virus IR maps, the IR budget and the per-tile virus power, in build/handoff with a MANIFEST; doc/integration.rst lists each file |
 
@@ -76,7 +76,7 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 ## Open items
 
 Every check that does not pass yet stands in `signoff/pending` with its figure.
-The tile's mutants reach 23 of 30 against a bar of 26: the survivors sit in tag-buffer bookkeeping and the scatter's full-buffer term, which no port can show, because at most 14 of its 16 entries are ever live (review finding T1, runs/mutants.rst). The tile bench (tb/pxd_tile_tb.sv) now catches the `xbar_valid` mutant that the top's bench could not see. The facts behind the argument are stated as assertions on the tile's RTL (`make proofs`); they hold to depth 40 from reset, but the unbounded proof has not finished.
+The tile's mutants reach 23 of 30 against a bar of 26: the survivors sit in tag-buffer bookkeeping and the scatter's full-buffer term, which no port can show, because at most 14 of its 16 entries are ever live (review finding T1, runs/mutants.rst). The tile bench (tb/pxd_tile_tb.sv) now catches the `xbar_valid` mutant that the top's bench could not see. The facts behind the argument are proved on the tile's RTL for every state reached from reset (`make proofs`, ten SBY tasks on `smtbmc z3`, 5 min on two cores).
 Because the tile's whole run says OPEN, the top's `levels` check cannot pass.
 The top's slew misses came from its ECO (flow/pxd_top/eco.tcl, runs/top_eco.rst), which repairs the routed database on its extracted parasitics and then routes every signal net again: on the 48 um spine it mended all 260 pins over the 320 ps limit and its new routing put 249 others over it (runs/top_spine_depth.rst). The routing stage's repair now works 30% under the limit (flow/pxd_top/pre_global_route.tcl, runs/top_margin_route.rst), and in run `full_signoff_margin` the routed top had no pin over the limit at any corner, met setup and hold on the ECO's extraction and needed no ECO at all. That path showed a fault in the ECO script, which wrote the database back after its own extraction and so lost the wires' patches; it now copies the routed database (run `top_eco_copy`).
 One clock pin is at 68.7 ps against the 60 ps clock slew limit at TT: the register of egress 6's `warp_valid` sits by its output port, away from the rest of the egress, and its leaf wire was routed 88 um on M2 and M3 for a 40 um span. The pin that failed before, in the east ring stage, passes since the register branches were split by side of the trunk. Routing clock nets on M4 to M7 alone did not move that wire, because the global router applies a clock layer range only to clock nets without registers on them; a tree in which each register more than 15 um from all others on its side has a branch of its own, with the trunk-side wires on M4 to M7, passed every clock pin in the trial `top_clock_single`, but one slew violation left by its detailed routing sent the ECO down its full reroute, which put 52 pins over the slew limit at SS, so the flow keeps the tree of `full_signoff_margin` (runs/top_clock_single.rst). An ECO that routes only the nets it changes is the step that both results point to.
