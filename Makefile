@@ -6,11 +6,11 @@ LEVELS := pxd_tile pxd_top
 .PHONY: help test function mutants signoff handoff model xcheck vt-check tile-abstract-placed tile-instance-ir tile-workload-ir ir-budget pictures package-power top-clock-arrival
 
 help:
-	@echo "make test       checks run on every landing (function, mutants, tile placement, early sign-off)"
+	@echo "make test       checks run on every landing (function, mutants, tile placement, early sign-off, proofs)"
 	@echo "make function   lock, design and bench at both levels"
 	@echo "make mutants    mutants at both levels"
 	@echo "make model      protocol models (outside CI)"
-	@echo "make proofs     unbounded proofs of the tile's tag-buffer bounds (outside CI)"
+	@echo "make proofs     unbounded proofs of the tile's tag-buffer bounds (in the landing checks)"
 	@echo "make xcheck     four-state simulation: no control output unknown after reset"
 	@echo "make vt-check   SLVT share of the final tile and top"
 	@echo "make signoff    both levels to GDS, the whole sign-off of each, the own checks and the hand-off views"

@@ -322,7 +322,7 @@ The bounded tasks keep the whole tile.
 ``make proofs-bad-bound`` runs the same file with the bound at 13 as a bounded check (``abc bmc3``, replayed with ``z3``) and passes only when ``live_bound`` fails with a counterexample trace.
 ``cd formal && sby -f pxd_tile.sby bounded`` checks every assertion at the real bound to depth 40 from reset (``abc bmc3``).
 ``cd formal && sby -f pxd_tile.sby entry_14`` checks in the same way that entry 14 is never valid and is kept to show the opposite with a counterexample.
-``make proofs`` is not among the landing checks.
+The landing checks run ``make -j2 proofs``.
 The results are recorded in ``runs/mutants.rst``.
 
 Running

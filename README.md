@@ -60,10 +60,10 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 | Command | What it does |
 | --- | --- |
-| `make test` | the landing checks: lock, design and bench at both levels, mutants at both levels, the tile flow through placement with its floorplan and CI gates, early sign-off of both levels' constraints; ends with `N passed, N failed` |
+| `make test` | the landing checks: lock, design and bench at both levels, mutants at both levels, the tile flow through placement with its floorplan and CI gates, early sign-off of both levels' constraints, the tile's proofs; ends with `N passed, N failed` |
 | `make tile-place`, `make top-place` | a level through placement (the top needs `make tile-abstract` first) |
 | `make model` | the protocol models (outside the landing checks) |
-| `make proofs` | SBY proof of the tile's tag-buffer bounds on its RTL (outside the landing checks, `make -j2 proofs` for two at a time); `make proofs-bad-bound` shows the live-entry bound failing at 13 |
+| `make proofs` | SBY proof of the tile's tag-buffer bounds on its RTL (`make -j2 proofs` for two at a time, as the landing checks run it); `make proofs-bad-bound` shows the live-entry bound failing at 13 |
 | `make signoff` | both levels to GDS, the whole sign-off of each, the own checks and the hand-off views (scripts/full_signoff.sh); passes only on SIGNOFF PASS at both levels; `SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv |
 | `make handoff` | GDS, LEF, Liberty and SPEF for each corner, netlist and SDC for each mode of both levels, the virus IR maps, the IR budget and the per-tile virus power, in build/handoff with a MANIFEST; doc/integration.rst lists each file |
 
