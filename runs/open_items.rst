@@ -1,0 +1,34 @@
+Open items
+==========
+
+Every check that does not pass stands in signoff/pending with its figure.
+This page gives the longer account behind each row and the weaknesses that are known but carry no row.
+
+Tile mutants (``pxd_tile:mutants:all``)
+---------------------------------------
+
+The tile's benches catch 23 of the 30 mutants of the 'all' draw against a bar of 26; the control draw passes.
+The seven survivors (9, 11, 12, 14, 20, 22 and 27) sit in the tag buffer's bookkeeping of single entries and in the scatter's ``tag_available`` term.
+Each shows at the ports only if the tag buffer becomes full, if an issue names an entry whose ended flag is set, or if entry 15 is allocated.
+At queue depth 6 at most 14 of the 16 entries are ever valid (design review finding T1), no issue names an ended entry, and ``tag_available`` never falls.
+These three facts are assertions on the tile's RTL, proved for every state reached from reset by ``make proofs`` (ten SBY tasks on ``smtbmc z3``, joined by the argument in doc/verification.rst under Proof), and the bound one lower fails with a counterexample (``make proofs-bad-bound``).
+Three attempts were made on the survivors (runs/mutants.rst).
+The entry reuse trials of ``test=tagbuffer`` caught three of them (20 to 23 of 30).
+Each of the other seven was then argued against the ports.
+The third attempt proved the facts under those arguments and looked again for port sequences, with resets in mid-traffic and the crossbar grant held low among them, and found none that shows a survivor.
+The design and the draw were left as they are, so the row stays.
+
+Top levels (``pxd_top:levels:*``)
+---------------------------------
+
+The top's ``levels`` check passes only when the tile's own whole run says PASS, and the tile's says OPEN on the row above.
+Everything else in the top's whole run is recorded in runs/release_1_0.rst.
+
+Known weaknesses without a row
+------------------------------
+
+* The top's fast timing view (``pxd_top_fast.lib``) gives a larger minimum clock-tree path than the slow view (282.7 against 241.1 ps in ``full_signoff_margin``); the views are written one corner a session, and the cause was not traced. doc/integration.rst says so next to the views.
+* The tile's ECO does not hold nets with a non-default rule during its detailed routing, as the top's does, so a tile repair would route the tile's tree nets again (runs/top_eco_incremental.rst). The tile has had nothing to repair since run ``tile_eco``.
+* The top ECO's retry after DRT-1231 (a pin without an access point) has never run.
+* ``scan_enable`` enters over tile 7's pin, where the loop for ports that meet a tile pin puts it, not beside the clock; flow/pxd_top/pins.tcl says so, and no check holds its position.
+* The tile bench's idle bound is held at its limit only for the lower bound (doc/verification.rst).
