@@ -422,3 +422,39 @@ Overflow and DRC counts come from routing and are blank before it.
      -
      -
      -
+   * - ``top_eco_incremental``
+     - top
+     - the rewritten ECO on the routed database of ``top_clock_single`` (runs/top_eco_incremental.rst): the repair changed 3 nets; with the non-default-rule nets held, routing changed 2 existing nets and added 2, against 19,182 with the full reroute; 20.3 min at 12 threads; routing, DRC, LVS, electrical and slack pass; port skew 53.4 ps, already in that database before the ECO
+     - +41.5
+     - 0
+     - +12.2
+     - 0
+     - 0
+     -
+   * - ``top_clock_pins``
+     - top
+     - from the floorplan of ``full_signoff_margin``, warp ports beside the credit return, single-register branches and gate buffers beside their gates (runs/top_clock_pins.rst): detailed routing in 70 min at 8 threads, nothing for the ECO to repair; ``--only clocks,electrical,slack``: every clock item passes, worst clock pin 23.2 ps at TT, port skew 29.3 ps
+     - +39.9
+     - 0
+     - +10.8
+     - 0
+     - 0
+     -
+   * - ``release_1_0``
+     - tile
+     - ``make signoff`` from a clean checkout of commit 5b3dd5b (runs/release_1_0.rst): SIGNOFF OPEN on mutants only (23 of 30); ``--release`` fails on mutants
+     - +33.1
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 2,342
+   * - ``release_1_0``
+     - top
+     - the same run: SIGNOFF OPEN on ``levels`` only; no pin over the slew limits, worst clock pin 23.2 ps at TT; IR 1.012% VDD, 0.962% VSS, 1.657% and 1.607% with the tile at 1.25 times the virus current; every own check passes; 101.247 mW
+     - +39.9
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 3,306

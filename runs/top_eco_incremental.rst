@@ -53,7 +53,7 @@ Nets whose routing changed were counted by comparing each net's routing in the D
      - setup +19.6 ps, hold +12.2 ps, no slew or capacitance violation
      - routing, DRC, LVS, electrical and slack pass; port skew 53.4 ps at SS, the same 76 port registers over
 
-The whole ECO took 20.3 min at 12 threads, against about 40 min for the full reroute at 14.
+The whole ECO took 20.3 min at 12 threads, against about 36 min for the full reroute at 14 (its extraction was written at 09:00 and its log ended at 09:34).
 The router still visits the whole die in each iteration, so its time follows the size of the top, not of the change, and memory is much the same.
 
 Sign-off of the result of 29412cf (``--only routing,drc,lvs,clocks,electrical,slack``, 3 cores):
