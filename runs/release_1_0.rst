@@ -98,7 +98,7 @@ Release bars
 
 .. code-block:: text
 
-   pxd_tile, --release, 15:25 to 15:51
+   pxd_tile, --release, 15:25 to 15:44
    FAIL  mutants      1 of 2 items passed, 1170 s
            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
    SIGNOFF FAIL pxd_tile (not signed off): 26 passed; failed: mutants; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
