@@ -4,7 +4,7 @@ Chip integration
 The PXD block (``pxd_top``) is delivered as a hard macro that contains eight instances of the hardened tile ``pxd_tile`` and the spine.
 It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C), and the block is not yet signed off (Open items below).
 ``make handoff`` writes every view named here into build/handoff from the final databases of both levels.
-Figures come from the clean-checkout run ``full_signoff_margin`` (both levels' layouts and the tile's sign-off) and from ``top_eco_copy``, the top's whole sign-off on the same routed database after the ECO was corrected (runs/full_signoff.rst).
+Figures come from the release run ``release_1_0``, a clean-checkout ``make signoff`` that built both levels, ran both sign-offs and wrote the hand-off.
 
 Outline and origin
 ------------------
@@ -32,11 +32,11 @@ The outline is fixed (doc/plan.rst, RTL freeze), and scripts/check_top_floorplan
 Pins
 ----
 
-Every signal pin of the top is a 0.024 x 0.2 um rectangle on M5 at the die edge, on an M5 track, and every signal pin of the tile a 0.024 x 0.24 um one on M5 or M4.
+Every signal pin of the top is a rectangle on M5 at the die edge, on an M5 track, 0.024 um wide and 0.2 um deep (0.084 um for ``warp_data``, ``rst_n`` and the spine's scan ports), and every signal pin of the tile a 0.024 x 0.24 um one on M5 or M4.
 The top's pins are placed by flow/pxd_top/pins.tcl, and their exact positions are in build/handoff/pxd_top/pxd_top.lef.
 A port that meets a tile pin is placed straight across from it, so each depth link lies under its own tile and each ``scan_out`` of a tile above it.
 
-.. list-table:: Pins of ``pxd_top`` (run ``full_signoff_margin``)
+.. list-table:: Pins of ``pxd_top`` (run ``release_1_0``)
    :header-rows: 1
 
    * - Ports
@@ -51,14 +51,18 @@ A port that meets a tile pin is placed straight across from it, so each depth li
      - south
      - M5
      - under tile ``i``, 15.372 to 52.860 for tile 0
-   * - ``warp_valid[k]``, ``warp_last[k]``, ``warp_data`` of link ``k``
+   * - ``warp_data`` of link ``k``
      - north
      - M5
-     - over tile ``k`` (33.996 to 61.068 for link 0, 440.076 to 469.932 for link 7)
+     - over tile ``k`` (33.900 to 61.068 for link 0, 440.076 to 469.836 for link 7)
    * - ``credit_return[k]``
      - north
      - M5
      - over tile ``k``, 1 um from its end nearer the middle (60.156 for core 0, 441.084 for core 7)
+   * - ``warp_valid[k]``, ``warp_last[k]``
+     - north
+     - M5
+     - on the tracks 1.008 and 2.016 um from ``credit_return[k]``, away from the middle (59.148 and 58.140 for link 0, 442.092 and 443.100 for link 7)
    * - ``scan_out[4i]`` to ``scan_out[4i+3]``
      - north
      - M5
@@ -80,12 +84,13 @@ A port that meets a tile pin is placed straight across from it, so each depth li
      - M5
      - 467.532
 
+``warp_valid[k]`` and ``warp_last[k]`` sit beside the credit return over the egress's ungated control registers, so that the pin placer does not draw those registers away from the rest of their clock group.
 ``scan_enable`` was meant to lie within 20 um of the middle, like ``rst_n`` (flow/pxd_top/pins.tcl), but was placed at 467.532 um, above tile 7.
 It is a static input timed in the flow only, so its position changes no figure here, and the LEF is the reference.
 
 The tile's pins are placed by flow/pxd_tile/pins.tcl and derived in doc/constraints.rst (Pins).
 
-.. list-table:: Pins of ``pxd_tile`` (run ``full_signoff_margin``)
+.. list-table:: Pins of ``pxd_tile`` (run ``release_1_0``)
    :header-rows: 1
 
    * - Ports
@@ -182,29 +187,29 @@ Each tile pin is reached earlier than the top's registers by about the tile's ow
      - FF (ps)
      - Source
    * - mean arrival at the top's own registers
-     - 500.9
-     - 385.7
-     - 319.6
-     - top's sign-off, ``clock_arrival_clk_func_*`` (run ``top_eco_copy``)
+     - 464.8
+     - 352.1
+     - 287.3
+     - top's sign-off, ``clock_arrival_clk_func_*`` (run ``release_1_0``)
    * - arrival at the tile clock pins, earliest and latest rising edge over the eight
-     - 242.0 to 313.2
-     - 192.1 to 253.2
-     - 164.2 to 218.5
-     - ``make top-clock-arrival`` (scripts/tile_clock_arrival.tcl, run ``full_signoff_margin``)
+     - 215.9 to 286.5
+     - 167.4 to 225.2
+     - 140.3 to 190.5
+     - ``make top-clock-arrival`` (scripts/tile_clock_arrival.tcl) on the build of run ``release_1_0``
    * - mean arrival at the tile's registers from its clock pin
      - 234.8
      - 173.5
      - 139.0
-     - tile's sign-off (run ``full_signoff_margin``)
+     - tile's sign-off (run ``release_1_0``)
    * - clock tree path of the top's view, min to max rising
-     - 241.1 to 547.1
-     - 193.2 to 428.6
-     - 282.7 to 360.8
-     - build/handoff/pxd_top/pxd_top_{slow,typical,fast}.lib, pin ``clk``
+     - 213.6 to 258.4
+     - 167.3 to 205.0
+     - 259.8 to 175.0
+     - build/handoff/pxd_top/pxd_top_{slow,typical,fast}.lib, pin ``clk`` (run ``release_1_0``)
 
-The tile pins' early and late figures include the 0.95 and 1.05 derates; tile 7 is reached first and tile 1 last at every corner.
-The top's skew at its port registers is 49.8 ps at SS against a 50 ps limit (run ``top_eco_copy``).
-Note that the fast view's minimum clock tree path lies above the slow view's; the views were written one corner a session and were not compared further.
+The tile pins' early and late figures include the 0.95 and 1.05 derates, and tile 7 is reached first and tile 2 last at every corner.
+The top's skew at its port registers is 29.3 ps at SS against a 50 ps limit, and its worst register clock pin has a slew of 20.8 ps at TT against 60 ps (run ``release_1_0``).
+Note that the fast view's minimum clock tree path lies above its own maximum and above the slow view's minimum; the views were written one corner a session and were not compared further.
 
 Timing views and port budgets
 -----------------------------
@@ -364,7 +369,7 @@ Scan
 
 Every flip-flop is a scan flop (``SDFH``, which inverts), and every clock gate passes the clock while ``scan_enable`` is high.
 Each chain shifts one bit a cycle from ``scan_in`` to ``scan_out``, timed at 100 MHz in ``shift``, and inverts the data once for every flop.
-The chain order is written by the flow to scan_chains.rpt under each level's reports, and ``make top-scan-check`` shifts a pattern through every chain of the final netlists (32,838 bits, run ``full_signoff_margin``).
+The chain order is written by the flow to scan_chains.rpt under each level's reports, and ``make top-scan-check`` shifts a pattern through every chain of the final netlists (32,838 bits, run ``release_1_0``).
 
 .. list-table::
    :header-rows: 1
@@ -411,7 +416,7 @@ Virus power and IR
 The power virus (``test=virus`` of the top testbench) is the block's worst load, and the package's bump plan is sized on it.
 ``make package-power`` (scripts/tile_virus_power.py) takes each tile instance's power from its own run in place (``make tile-instance-ir``) and the top's own from its whole sign-off, at the corner of the power analysis, TT at 0.7 V.
 Each rail carries the whole current.
-Figures are from run ``full_signoff_margin`` for the tiles and ``top_eco_copy`` for the top.
+Figures are from run ``release_1_0``.
 
 .. list-table::
    :header-rows: 1
@@ -471,20 +476,20 @@ Figures are from run ``full_signoff_margin`` for the tiles and ``top_eco_copy`` 
      - c9r1
      - c9r0
    * - pxd_top own logic
-     - 38.422
-     - 54.89
-     - 68.61
+     - 38.519
+     - 55.03
+     - 68.78
      - c0r2, c2r2, c4r2, c6r2, c8r2 (over no tile)
      - c1r2, c3r2, c5r2, c7r2, c9r2 (over no tile)
    * - block
-     - 101.126
-     - 144.47
-     - 180.58
+     - 101.223
+     - 144.60
+     - 180.76
      - all 15
      - all 15
 
 Bumps are named as under Bumps, and a pad that lies only partly over a tile's outline is given with the share of its area over it.
-The top's own logic is the top's total less its tiles, and the sign-off's own total is 101.150 mW, because it counts every tile at the 7.841 mW of ``u_tile_0``.
+The top's own logic is the top's total less its tiles, and the sign-off's own total is 101.247 mW, because it counts every tile at the 7.841 mW of ``u_tile_0``.
 
 Static IR must stay within 3% per rail at 1.25 times the virus current, shared as 0.5% inside the tile and 1.9% from the bumps to the tile pins.
 ``make ir-budget`` (scripts/ir_budget.py) adds the worst tile instance in place to the top's worst drop and holds the sum, scaled by 1.25, against 3%.
@@ -503,32 +508,34 @@ The tile figure is the larger of the virus and the sustained workload, because t
      - Result
    * - VDD
      - 0.314
-     - 1.018
-     - 1.332
-     - 1.665
+     - 1.012
+     - 1.326
+     - 1.657
      - 3.0
-     - 1.335
+     - 1.343
      - pass
    * - VSS
      - 0.324
-     - 0.965
-     - 1.289
-     - 1.611
+     - 0.962
+     - 1.286
+     - 1.607
      - 3.0
-     - 1.389
+     - 1.393
      - pass
 
-The VDD tile figure is that of ``u_tile_0`` under the virus (run ``full_signoff_margin``), and the VSS tile figure that of ``u_tile_0`` under the workload (run ``tile_workload_ir``, runs/virus_ir_budget.rst), against 0.259% under the virus.
-The top figures are from run ``top_eco_copy``.
+All figures are from run ``release_1_0`` (runs/virus_ir_budget.rst).
+The VDD tile figure is that of ``u_tile_0`` under the virus, and the VSS tile figure that of ``u_tile_0`` under the workload, against 0.259% under the virus.
 Static drop is linear in the load current, because the grid is a resistive network fed at fixed voltages, so the figures at 1.25 times are the analysed ones scaled by 1.25.
 The sum adds the worst drop inside any tile to the worst anywhere in the top, which bounds the drop at every cell.
 
-IR maps of the worst tile instance and of the top under the virus are in build/handoff/ir, one PNG and one CSV grid for each level and rail (scripts/ir_maps.py); runs/ keeps the pictures of run ``full_signoff_margin``.
+IR maps of the worst tile instance and of the top under the virus are in build/handoff/ir, one PNG and one CSV grid for each level and rail (scripts/ir_maps.py).
+The pictures of run ``release_1_0`` are kept as runs/ir_tile_VDD_release_1_0.png, runs/ir_tile_VSS_release_1_0.png, runs/ir_top_VDD_release_1_0.png and runs/ir_top_VSS_release_1_0.png.
 
 Hand-off files
 --------------
 
 ``make handoff`` fails when any file is missing or empty, and writes MANIFEST with the SHA-256 of every other file.
+In run ``release_1_0`` it wrote the 37 files below and MANIFEST.
 ``HANDOFF_BUILD`` points it at another build folder (default build).
 
 .. list-table::
@@ -575,6 +582,7 @@ Open items
 ----------
 
 The block is not signed off.
+In run ``release_1_0`` both levels' sign-offs say OPEN, the tile's on its mutants row and the top's on its ``levels`` row, and every other check that applies passed (25 at the tile, 27 at the top).
 Each row of signoff/pending is still open:
 
 .. list-table::
@@ -583,8 +591,6 @@ Each row of signoff/pending is still open:
    * - Key
      - Figure
    * - ``pxd_tile:mutants:all``
-     - 23 of 30 mutants caught at the tile against a bar of 26; the survivors are tag-buffer bookkeeping that no port can show (runs/mutants.rst)
+     - 23 of 30 mutants caught at the tile against a bar of 26 (run ``release_1_0``); the survivors are tag-buffer bookkeeping that no port can show (runs/mutants.rst)
    * - ``pxd_top:levels:*``
      - the tile's whole sign-off says OPEN (its mutants row), so the top's ``levels`` check cannot pass
-   * - ``pxd_top:clocks:slew/*``
-     - one clock pin at 68.7 ps against 60 ps at TT, ``g_core[6].u_egress/warp_valid$_SDFF_PN0_/CLK``; the other 1,877 pass (runs ``full_signoff_margin``, ``top_eco_copy``)

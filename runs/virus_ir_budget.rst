@@ -130,3 +130,82 @@ Not covered
 In it the workload runs use 3 cores each, two at a time, after the virus runs in the same job, so that job should take about 35 minutes against the top's sign-off's 31, and the top's own checks then wait for it.
 The workload's figures rest on the same typical corner and glitch-free activity as the virus's (runs/tile_instance_ir.rst).
 The top's IR run still counts each tile as the virus's fixed power, so the top's drop under the workload was not analysed; the workload draws less than the virus in total at the top (93.851 against 101.150 mW).
+
+Run ``release_1_0``
+-------------------
+
+The release run, a clean-checkout ``make signoff``, ran the virus and workload runs of every tile instance, the top's whole sign-off, ``make ir-budget`` and ``make pictures`` in one job on databases that it built itself.
+The workload runs took about 17 minutes, two at a time with 3 cores each.
+
+.. code-block:: text
+
+   VDD: worst scatter drop 0.300 % in u_tile_2 under the workload; the workload binds in 8 of 8 instances
+   VSS: worst scatter drop 0.324 % in u_tile_0 under the workload; the workload binds in 8 of 8 instances
+   PASS both rails within 3.0% at 1.25 times the virus current
+
+The scatter comparison (build/instance_ir_workload/scatter.rst, 292 named cells in each instance) repeats that of run ``tile_workload_ir`` to the last digit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Scatter, virus (%)
+     - Scatter, workload (%)
+     - Binds
+     - Tile, virus (%)
+     - Tile, workload (%)
+   * - VDD
+     - 0.203
+     - 0.298 to 0.300
+     - workload, in all eight instances
+     - 0.314
+     - 0.298 to 0.300
+   * - VSS
+     - 0.219
+     - 0.324
+     - workload, in all eight instances
+     - 0.259
+     - 0.324
+
+The budget (build/ir_budget/ir_budget.rst) changes only in the top's figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Tile in place (%)
+     - Top (%)
+     - Sum at virus current (%)
+     - Sum at 1.25 times (%)
+     - Limit (%)
+     - Margin (%)
+   * - VDD
+     - 0.314 (``u_tile_0``, virus)
+     - 1.012 (was 1.018 in ``top_eco_copy``)
+     - 1.326
+     - 1.657
+     - 3.0
+     - 1.343
+   * - VSS
+     - 0.324 (``u_tile_0``, workload)
+     - 0.962 (was 0.965)
+     - 1.286
+     - 1.607
+     - 3.0
+     - 1.393
+
+Every figure in both tables is from run ``release_1_0``, except the two older top figures given for comparison.
+The top's own virus power rose from 38.422 to 38.519 mW, and the block's from 101.126 to 101.223 mW (doc/integration.rst, Virus power and IR).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Picture
+     - Contents
+   * - runs/ir_tile_VDD_release_1_0.png, runs/ir_tile_VSS_release_1_0.png
+     - ``u_tile_0`` under the virus, 2.196 and 1.811 mV at worst
+   * - runs/ir_top_VDD_release_1_0.png, runs/ir_top_VSS_release_1_0.png
+     - the top under the virus, 7.083 and 6.733 mV at worst
+
+The tile's two pictures are byte for byte those of run ``full_signoff_margin``.
+The top's IR run still counts each tile at the virus's fixed power, as noted above, so the top's drop under the workload remains unanalysed.
