@@ -102,7 +102,11 @@ Release bars
    FAIL  mutants      1 of 2 items passed, 1170 s
            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
    SIGNOFF FAIL pxd_tile (not signed off): 26 passed; failed: mutants; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
-   TOP_RELEASE
+
+   pxd_top, --release, 15:45 to 16:20
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail pxd_tile: build/signoff/pxd_tile_release/report.json says FAIL
+   SIGNOFF FAIL pxd_top (not signed off): 28 passed; failed: levels; not applicable: lock, frozen, antenna, rebuilt, faults
 
 Both levels fail at release on the two pending rows and on nothing else, as a release admits no open row.
 Release 1.0 is therefore not signed off; runs/open_items.rst gives both rows.
