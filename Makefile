@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 LEVELS := pxd_tile pxd_top
 
-.PHONY: help test function mutants signoff handoff model xcheck vt-check tile-abstract-placed tile-instance-ir tile-workload-ir ir-budget pictures package-power top-clock-arrival
+.PHONY: help test function mutants signoff handoff model xcheck vt-check tile-abstract-placed tile-instance-ir tile-workload-ir ir-budget pictures package-power top-clock-arrival view-check view-check-tests
 
 help:
 	@echo "make test       checks run on every landing (function, mutants, tile placement, early sign-off, proofs)"
@@ -15,6 +15,7 @@ help:
 	@echo "make vt-check   SLVT share of the final tile and top"
 	@echo "make signoff    both levels to GDS, the whole sign-off of each, the own checks and the hand-off views"
 	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, IR maps and power table in build/handoff"
+	@echo "make view-check each level's timing views against its final netlist and sign-off's extraction"
 
 -include flow/flow.mk
 -include flow/top.mk
@@ -113,13 +114,48 @@ CORNERS = SS TT FF
 VIEWS = slow fast typical
 MODES = func shift
 
-handoff:
+# timing views against the level's own timing: the final netlist with
+# sign-off's extraction at each corner, under the SDC the views were
+# written from (scripts/view_figures.tcl), compared by scripts/view_check.py
+VIEW_CHECK = $(HANDOFF_BUILD)/view_check
+VIEW_CHECK_EXPLAINED = runs/view_check_explained.csv
+VIEW_CHECK_TILE_VIEWS = $(HANDOFF_BUILD)/pxd_tile/abstract
+VIEW_CHECK_TOP_VIEWS = $(HANDOFF_BUILD)/pxd_top/abstract
+VIEW_FIGURES = sta -no_init -no_splash -exit scripts/view_figures.tcl
+
+view-check:
+	rm -rf $(VIEW_CHECK)
+	mkdir -p $(VIEW_CHECK)/figures
+	$(foreach corner,$(CORNERS),VIEW_LIBS="$(call flat_libs,$(corner))" VIEW_NETLIST=$(HANDOFF_TILE)/6_final.v \
+	  VIEW_SPEF=$(HANDOFF_BUILD)/signoff/pxd_tile/parasitics/$(corner).spef VIEW_SDC=constraints/pxd_tile.func.sdc \
+	  VIEW_OUT=$(VIEW_CHECK)/figures/pxd_tile_$(corner).csv $(VIEW_FIGURES) > $(VIEW_CHECK)/figures/pxd_tile_$(corner).log 2>&1 &&) true
+	$(foreach corner,$(CORNERS),VIEW_LIBS="$(call flat_libs,$(corner))" VIEW_BLOCKS=$(VIEW_CHECK_TILE_VIEWS)/pxd_tile_$(VIEW_$(corner)).lib \
+	  VIEW_NETLIST=$(HANDOFF_TOP)/6_final.v VIEW_SPEF=$(HANDOFF_BUILD)/signoff/pxd_top/parasitics/$(corner).spef \
+	  VIEW_SDC=constraints/pxd_top.func.sdc VIEW_OUT=$(VIEW_CHECK)/figures/pxd_top_$(corner).csv \
+	  $(VIEW_FIGURES) > $(VIEW_CHECK)/figures/pxd_top_$(corner).log 2>&1 &&) true
+	python3 scripts/view_check.py --level pxd_tile --out $(VIEW_CHECK)/pxd_tile --explained $(VIEW_CHECK_EXPLAINED) \
+	  $(foreach corner,$(CORNERS),--corner $(corner) $(VIEW_CHECK_TILE_VIEWS)/pxd_tile_$(VIEW_$(corner)).lib \
+	    $(VIEW_CHECK_TILE_VIEWS)/pxd_tile_$(VIEW_$(corner))_min.lib $(VIEW_CHECK)/figures/pxd_tile_$(corner).csv) \
+	  > $(VIEW_CHECK)/pxd_tile.log; status=$$?; tail -n 3 $(VIEW_CHECK)/pxd_tile.log; \
+	python3 scripts/view_check.py --level pxd_top --out $(VIEW_CHECK)/pxd_top --explained $(VIEW_CHECK_EXPLAINED) \
+	  $(foreach corner,$(CORNERS),--corner $(corner) $(VIEW_CHECK_TOP_VIEWS)/pxd_top_$(VIEW_$(corner)).lib \
+	    $(VIEW_CHECK_TOP_VIEWS)/pxd_top_$(VIEW_$(corner))_min.lib $(VIEW_CHECK)/figures/pxd_top_$(corner).csv \
+	    --macro pxd_tile $(corner) $(VIEW_CHECK_TILE_VIEWS)/pxd_tile_$(VIEW_$(corner)).lib) \
+	  > $(VIEW_CHECK)/pxd_top.log; top=$$?; tail -n 3 $(VIEW_CHECK)/pxd_top.log; \
+	  echo "view check: pxd_tile $$( [ $$status = 0 ] && echo PASS || echo FAIL), pxd_top $$( [ $$top = 0 ] && echo PASS || echo FAIL)"; \
+	  test $$status = 0 && test $$top = 0
+
+# the view check's own cases: each bad case must fail, the good one pass
+view-check-tests:
+	tests/view_check/run.sh
+
+handoff: view-check
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/pxd_tile $(HANDOFF)/pxd_top $(HANDOFF)/ir $(HANDOFF)/power $(HANDOFF_LOGS)
 	cp $(HANDOFF_TILE)/6_final.gds $(HANDOFF)/pxd_tile/pxd_tile.gds
 	cp $(HANDOFF_TILE)/6_final.v $(HANDOFF)/pxd_tile/pxd_tile.v
 	cp $(HANDOFF_BUILD)/pxd_tile/abstract/pxd_tile.lef $(HANDOFF)/pxd_tile/
-	$(foreach view,$(VIEWS),cp $(HANDOFF_BUILD)/pxd_tile/abstract/pxd_tile_$(view).lib $(HANDOFF)/pxd_tile/ &&) true
+	$(foreach view,$(VIEWS),cp $(HANDOFF_BUILD)/pxd_tile/abstract/pxd_tile_$(view).lib $(HANDOFF_BUILD)/pxd_tile/abstract/pxd_tile_$(view)_min.lib $(HANDOFF)/pxd_tile/ &&) true
 	$(foreach corner,$(CORNERS),cp $(HANDOFF_BUILD)/signoff/pxd_tile/parasitics/$(corner).spef $(HANDOFF)/pxd_tile/pxd_tile_$(corner).spef &&) true
 	$(foreach mode,$(MODES),SDC_LIBS="$(FLAT_LIBS_slow)" SDC_DB=$(HANDOFF_TILE)/6_final.odb \
 	  SDC_SPEF=$(HANDOFF)/pxd_tile/pxd_tile_SS.spef SDC_MODE=constraints/pxd_tile.$(mode).sdc \
@@ -127,7 +163,7 @@ handoff:
 	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF)/pxd_top/pxd_top.gds
 	cp $(HANDOFF_TOP)/6_final.v $(HANDOFF)/pxd_top/pxd_top.v
 	cp $(HANDOFF_BUILD)/pxd_top/abstract/pxd_top.lef $(HANDOFF)/pxd_top/
-	$(foreach view,$(VIEWS),cp $(HANDOFF_BUILD)/pxd_top/abstract/pxd_top_$(view).lib $(HANDOFF)/pxd_top/ &&) true
+	$(foreach view,$(VIEWS),cp $(HANDOFF_BUILD)/pxd_top/abstract/pxd_top_$(view).lib $(HANDOFF_BUILD)/pxd_top/abstract/pxd_top_$(view)_min.lib $(HANDOFF)/pxd_top/ &&) true
 	$(foreach corner,$(CORNERS),cp $(HANDOFF_BUILD)/signoff/pxd_top/parasitics/$(corner).spef $(HANDOFF)/pxd_top/pxd_top_$(corner).spef &&) true
 	$(foreach mode,$(MODES),SDC_LIBS="$(FLAT_LIBS_slow) $(HANDOFF)/pxd_tile/pxd_tile_slow.lib" SDC_DB=$(HANDOFF_TOP)/6_final.odb \
 	  SDC_SPEF=$(HANDOFF)/pxd_top/pxd_top_SS.spef SDC_MODE=constraints/pxd_top.$(mode).sdc \
@@ -136,6 +172,8 @@ handoff:
 	cp $(HANDOFF_BUILD)/ir_budget/ir_budget.rst $(HANDOFF_BUILD)/instance_ir_workload/scatter.rst $(HANDOFF)/ir/
 	cp $(HANDOFF_BUILD)/instance_ir/table.rst $(HANDOFF)/ir/tile_instance_ir_virus.rst
 	cp $(HANDOFF_BUILD)/instance_ir_workload/table.rst $(HANDOFF)/ir/tile_instance_ir_workload.rst
+	mkdir -p $(HANDOFF)/view_check
+	$(foreach level,$(LEVELS),cp $(VIEW_CHECK)/$(level)/summary.rst $(HANDOFF)/view_check/$(level).rst && cp $(VIEW_CHECK)/$(level)/compare.csv $(HANDOFF)/view_check/$(level).csv &&) true
 	cp $(HANDOFF_BUILD)/package/tile_virus_power.rst $(HANDOFF_BUILD)/package/tile_virus_power.csv $(HANDOFF_BUILD)/package/bumps.csv $(HANDOFF)/power/
 	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > ../handoff.manifest && mv ../handoff.manifest MANIFEST
 	cd $(HANDOFF) && test -z "$$(find . -type f -empty)" && sha256sum --check --quiet MANIFEST

@@ -39,8 +39,9 @@ It is needed because ``scan_enable`` selects the scan input of every flop and op
 Every input is driven by a ``BUFx4_ASAP7_75t_L``, the kind of port buffer that the top places beside the tile.
 Every output drives 3 fF, which is the input of such a buffer (0.6 fF) and about 12 um of wire at 0.18 fF/um.
 The timing views for the top are written with ``port_drivers`` set to 0, which leaves out the driving cells, because ``write_timing_model`` would add the clock driver's delay to every arc.
-Each input pin of the views is given a ``max_transition`` of 320 ps, the standard cells' own limit.
-``write_timing_model`` writes none, and its setup arcs are constants taken with an ideal edge, so without the limit a slow edge at a tile pin is neither repaired at the top nor seen by its sign-off (runs/top_flat_timing.rst).
+Each input pin of the views is given a ``max_transition`` of 320 ps, the standard cells' own limit, and each output a ``max_capacitance`` that its driver leaves.
+``write_timing_model`` writes neither, and its setup arcs are constants taken with an ideal edge, so without the limit a slow edge at a tile pin is neither repaired at the top nor seen by its sign-off (runs/top_flat_timing.rst).
+The views are completed and checked as doc/integration.rst (Views) describes.
 
 Port budgets
 ~~~~~~~~~~~~

@@ -201,15 +201,14 @@ Each tile pin is reached earlier than the top's registers by about the tile's ow
      - 173.5
      - 139.0
      - tile's sign-off (run ``release_1_0``)
-   * - clock tree path of the top's view, min to max rising
-     - 213.6 to 258.4
-     - 167.3 to 205.0
-     - 259.8 to 175.0
-     - build/handoff/pxd_top/pxd_top_{slow,typical,fast}.lib, pin ``clk`` (run ``release_1_0``)
+   * - clock-tree path of the top's views, earliest to latest register, rising
+     - 408.7 to 494.5
+     - 313.8 to 381.8
+     - 259.8 to 318.2
+     - pin ``clk`` of build/handoff/pxd_top/pxd_top_{slow,typical,fast}.lib, written again from the databases of run ``release_1_0`` (runs/view_check.rst)
 
 The tile pins' early and late figures include the 0.95 and 1.05 derates, and tile 7 is reached first and tile 2 last at every corner.
 The top's skew at its port registers is 29.3 ps at SS against a 50 ps limit, and its worst register clock pin has a slew of 20.8 ps at TT against 60 ps (run ``release_1_0``).
-Note that the fast view's minimum clock tree path lies above its own maximum and above the slow view's minimum; the views were written one corner a session and were not compared further.
 
 Timing views and port budgets
 -----------------------------
@@ -263,7 +262,7 @@ The tile's own budgets, which only the top uses, are in signoff/pxd_tile.toml an
 Views
 ~~~~~
 
-The Liberty views are written by flow/pxd_top/abstract.tcl and flow/pxd_tile/abstract.tcl with ``write_timing_model``, from the final database and its SPEF, one corner in each session, because with several corners loaded the fast view takes the slow clock-to-output.
+Each level has two Liberty views at each corner, written by flow/pxd_top/abstract.tcl and flow/pxd_tile/abstract.tcl (with flow/common/timing_view.tcl) from the final database and its SPEF, one corner in each session, because with several corners loaded the fast view takes the slow clock-to-output.
 
 .. list-table::
    :header-rows: 1
@@ -271,19 +270,36 @@ The Liberty views are written by flow/pxd_top/abstract.tcl and flow/pxd_tile/abs
    * - View
      - Corner
      - Libraries
-   * - ``*_slow.lib``
+   * - ``*_slow.lib``, ``*_slow_min.lib``
      - SS, 0.63 V, 100 C
-     - ASAP7 SS, and for the top the tile's slow view
-   * - ``*_typical.lib``
+     - ASAP7 SS, and for the top the tile's slow views
+   * - ``*_typical.lib``, ``*_typical_min.lib``
      - TT, 0.70 V, 25 C
-     - ASAP7 TT, and for the top the tile's typical view
-   * - ``*_fast.lib``
+     - ASAP7 TT, and for the top the tile's typical views
+   * - ``*_fast.lib``, ``*_fast_min.lib``
      - FF, 0.77 V, 0 C
-     - ASAP7 FF, and for the top the tile's fast view
+     - ASAP7 FF, and for the top the tile's fast views
 
-The views are written from the ``func`` constraints with the port drivers left out and the clock's source latency set to 0.
-They therefore leave out the ``shift`` mode, the driving cells of the inputs (``write_timing_model`` would add the clock driver's 25 ps to every arc), the paths inside the block, power, and any variation beyond the 5% derate applied while they were written.
-The tile's views give every input pin a ``max_transition`` of 320 ps, the standard cells' own limit; the top's views give none.
+The two views of a corner differ only in their clock-to-output tables.
+``NAME.lib`` gives the latest arrival of each output after the clock edge and is the view to read for setup, or alone.
+``NAME_min.lib`` gives the earliest and is read for hold (``read_liberty -min``), because one output can be reached from registers of different latency and the earliest arrival lies up to 28 ps before the latest at SS.
+A tool that takes one view per corner should be given ``NAME.lib`` and a hold margin of the difference between the two tables.
+
+The arcs are those of ``write_timing_model`` on the ``func`` constraints, with the port delays and port drivers left out and the clock's source latency set to 0, and three sets of figures are taken again on the netlist:
+
+- the clock-tree path at ``clk``, the earliest and latest register clock pin with a hardened block's own clock-tree path added at its pin (the writer picks those pins correctly but writes them without the block's own tree, so release 1.0's top views gave the arrival at the tile's clock pin as the maximum, and its fast view a minimum above that maximum),
+- each output's clock-to-output table, timed at every load of the table on the netlist with its own wire (the writer adds the driver's Liberty table to an unloaded path and leaves the wire out, which put release 1.0's slow top view up to 27 ps under the netlist at ``warp_data``),
+- a ``max_capacitance`` on every output, its driver's Liberty limit less the block's own wire and pins on the net, and a ``max_transition`` of 320 ps on every input, the standard cells' own limit with which the block was signed.
+
+``write_timing_model`` sets the SDC's derates aside while it times, so the views carry no on-chip-variation derate, and the integrating level's own derates act on their delay arcs.
+The views leave out the ``shift`` mode, the paths inside the block and power.
+``rst_n`` carries a setup arc against ``clk`` that bounds nothing, since its path to the first synchronizer stage is bounded by ``set_max_delay`` inside the block, and its reset is asynchronous (Reset below).
+
+``make view-check`` (``make handoff`` runs it) times each level's final netlist with sign-off's extraction at each corner under the same constraints and compares each input's setup and hold constraint, each output's clock-to-output delay at the SDC's 4 fF (3 fF at the tile), the clock-tree path and the limits with the views.
+It fails on a difference above 5 ps that runs/view_check_explained.csv does not give a reason for, on a minimum above its maximum, on a fast delay above the typical one or a typical above the slow one, and on a missing view, pin or figure.
+Its report is build/view_check/NAME/summary.rst and every figure compared is in compare.csv beside it, and both go to the hand-off.
+The record of the fault and the check is runs/view_check.rst.
+
 The SDC files in the hand-off are written per mode by scripts/handoff_sdc.tcl on the final database with sign-off's SS extraction: the budgets of constraints/ with the reference register of the mean arrival resolved (``-reference_pin``) and the clock propagated, so they need no helper script.
 
 Reset
@@ -550,9 +566,12 @@ In run ``release_1_0`` it wrote the 37 files below and MANIFEST.
    * - ``pxd_tile/pxd_tile.lef``, ``pxd_top/pxd_top.lef``
      - abstract with pins, obstructions and supply pins
      - ``make tile-abstract``, ``make top-abstract``
-   * - ``pxd_*/pxd_*_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing views at SS, TT and FF
+   * - ``pxd_*/pxd_*_slow.lib``, ``_typical.lib``, ``_fast.lib`` and their ``_min.lib`` twins
+     - timing views at SS, TT and FF, with the latest and the earliest clock-to-output
      - ``make tile-abstract``, ``make top-abstract``
+   * - ``view_check/pxd_tile.rst``, ``pxd_top.rst`` and their ``.csv``
+     - the views against each level's own timing at every corner
+     - ``make view-check`` (scripts/view_figures.tcl, scripts/view_check.py)
    * - ``pxd_*/pxd_*.v``
      - final netlist
      - the flow's final stage (``6_final.v``)

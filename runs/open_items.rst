@@ -27,7 +27,7 @@ Everything else in the top's whole run is recorded in runs/release_1_0.rst.
 Known weaknesses without a row
 ------------------------------
 
-* The top's fast timing view (``pxd_top_fast.lib``) gives a minimum clock-tree path of 259.8 ps, above its own maximum of 175.0 ps and above the slow view's minimum of 213.6 ps (run ``release_1_0``). The views are written one corner a session, and the cause was not traced; doc/integration.rst says so next to the views.
+* The top's flow and both sign-offs read only each tile view's latest clock-to-output (``pxd_tile_NAME.lib``), so their hold checks at tile outputs are optimistic by the difference to the earliest, up to 9.3 ps at FF and 18.9 ps at SS (runs/view_check.rst). Flat timing, which reads the tile's netlist, covers those paths.
 * The tile's ECO does not hold nets with a non-default rule during its detailed routing, as the top's does, so a tile repair would route the tile's tree nets again (runs/top_eco_incremental.rst). The tile has had nothing to repair since run ``tile_eco``.
 * The top ECO's retry after DRT-1231 (a pin without an access point) has never run.
 * ``scan_enable`` enters over tile 7's pin, where the loop for ports that meet a tile pin puts it, not beside the clock; flow/pxd_top/pins.tcl says so, and no check holds its position.

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # checks made on every landing: function, coverage and mutants at both
 # levels, the tile flow through placement with its own checks, early
-# sign-off of the constraints at both levels, and the tile's proofs
+# sign-off of the constraints at both levels, the tile's proofs and the
+# view check's cases
 set -u
 cd "$(dirname "$0")/.."
 log=build/ci
@@ -44,9 +45,11 @@ layout_checks() {
     step top_early signoff run signoff/pxd_top.toml --early build/pxd_top/results/1_2_yosys.v --out build/signoff/ci_top_early
 }
 
-# proofs of the tile's tag-buffer invariant, two tasks at a time
+# proofs of the tile's tag-buffer invariant, two tasks at a time, and the
+# view check's own cases
 proof_checks() {
     step proofs make -j2 proofs
+    step view_check_cases make view-check-tests
 }
 
 function_checks &
@@ -54,7 +57,7 @@ layout_checks &
 proof_checks &
 wait
 
-expected="xcheck tile_function top_function tile_coverage top_coverage top_mutants tile_mutants tile_place tile_flow_gate tile_floorplan tile_early tile_abstract top_synth top_early proofs"
+expected="xcheck tile_function top_function tile_coverage top_coverage top_mutants tile_mutants tile_place tile_flow_gate tile_floorplan tile_early tile_abstract top_synth top_early proofs view_check_cases"
 passed=0
 failed=0
 for name in $expected; do

@@ -74,31 +74,16 @@ if {$stage >= 4} {
   set ::clock_tree_built 1
 }
 set port_drivers 0
-read_sdc $::env(ABSTRACT_SDC)
+source [file dirname [info script]]/../common/timing_view.tcl
+read_view_sdc $::env(ABSTRACT_SDC)
 
 set spef [file rootname $::env(ABSTRACT_DB)].spef
 if {$stage >= 6 && [file exists $spef]} {
-  read_spef $spef
+  set parasitics [list read_spef $spef]
 } else {
-  estimate_parasitics -placement
+  set parasitics [list estimate_parasitics -placement]
 }
+{*}$parasitics
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name pxd_tile_$view -cell_name pxd_tile $out/model.lib
-
-# input slew limit
-# write_timing_model gives the input pins no max_transition, and its setup
-# arcs are constants taken with an ideal edge. Without a limit the top left
-# a 358 um ring wire unbuffered, whose 1.6 ns edge slowed the tile's input
-# hold buffer by 330 ps. Every input pin gets the standard cells' own 320 ps.
-set model [open $out/model.lib]
-set view_file [open $out/pxd_tile_$view.lib w]
-foreach line [split [string trimright [read $model] "\n"] "\n"] {
-  puts $view_file $line
-  if {[regexp {^(\s*)direction : input;} $line -> indent]} {
-    puts $view_file "${indent}max_transition : 320;"
-  }
-}
-close $model
-close $view_file
-file delete $out/model.lib
+write_view pxd_tile_$view pxd_tile $out/pxd_tile_$view.lib $parasitics
 utl::info FLW 942 "wrote $out/pxd_tile_$view.lib from [file tail $::env(ABSTRACT_DB)]"

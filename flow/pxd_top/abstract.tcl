@@ -17,16 +17,22 @@ if {$view eq "typical"} {
 } else {
   set libraries $::env([dict get {slow SLOW_LIB_FILES fast FAST_LIB_FILES} $view])
 }
+source [file dirname [info script]]/../common/timing_view.tcl
 foreach library $libraries {
-  read_liberty $library
+  if {[regexp {/pxd_tile_[a-z]+\.lib$} $library]} {
+    read_block_view $library
+  } else {
+    read_liberty $library
+  }
 }
 read_db $::env(ABSTRACT_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set ::clock_tree_built 1
 set port_drivers 0
-read_sdc $::env(ABSTRACT_SDC)
-read_spef [file rootname $::env(ABSTRACT_DB)].spef
+read_view_sdc $::env(ABSTRACT_SDC)
+set parasitics [list read_spef [file rootname $::env(ABSTRACT_DB)].spef]
+{*}$parasitics
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name pxd_top_$view -cell_name pxd_top $out/pxd_top_$view.lib
+write_view pxd_top_$view pxd_top $out/pxd_top_$view.lib $parasitics
 utl::info FLW 952 "wrote $out/pxd_top_$view.lib from [file tail $::env(ABSTRACT_DB)]"
