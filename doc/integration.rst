@@ -85,7 +85,7 @@ A port that meets a tile pin is placed straight across from it, so each depth li
      - 467.532
 
 ``warp_valid[k]`` and ``warp_last[k]`` sit beside the credit return over the egress's ungated control registers, so that the pin placer does not draw those registers away from the rest of their clock group.
-``scan_enable`` was meant to lie within 20 um of the middle, like ``rst_n`` (flow/pxd_top/pins.tcl), but was placed at 467.532 um, above tile 7.
+``scan_enable`` lies at 467.532 um, over tile 7's pin, where the placement of ports that meet a tile pin puts it (flow/pxd_top/pins.tcl).
 It is a static input timed in the flow only, so its position changes no figure here, and the LEF is the reference.
 
 The tile's pins are placed by flow/pxd_tile/pins.tcl and derived in doc/constraints.rst (Pins).
@@ -168,8 +168,8 @@ Layers and blockages
      - not used
 
 The top's LEF obstructs M1 to M9 from x = 0.54 to 500.592 um over the whole height (``write_abstract_lef -bloat_occupied_layers``), so the chip routes no signal across the block.
-Its supply pins are the VDD and VSS shapes of its grid from M1 to M9, and the chip joins them on M9 at the bumps.
-The tile's LEF obstructs M1 to M5 and M6 outside the bands, keeping one minimum M6 spacing clear beside each band, and its supply pins are 13 M6 straps for each net.
+Its supply pins are the VDD and VSS shapes of its grid on M1 to M3 and M5 to M9, and the chip joins them on M9 at the bumps.
+The tile's LEF obstructs M1 to M5 and M6 outside the bands, keeping one minimum M6 spacing clear beside each band, and its supply pins are 12 M6 straps for each net.
 
 Clock
 -----
@@ -505,7 +505,7 @@ Figures are from run ``release_1_0``.
      - all 15
 
 Bumps are named as under Bumps, and a pad that lies only partly over a tile's outline is given with the share of its area over it.
-The top's own logic is the top's total less its tiles, and the sign-off's own total is 101.247 mW, because it counts every tile at the 7.841 mW of ``u_tile_0``.
+The top's own logic is the top's total less its tiles, and the sign-off's own total is 101.247 mW, because it counts every tile at the tile's own sign-off figure of 7.841 mW.
 
 Static IR must stay within 3% per rail at 1.25 times the virus current, shared as 0.5% inside the tile and 1.9% from the bumps to the tile pins.
 ``make ir-budget`` (scripts/ir_budget.py) adds the worst tile instance in place to the top's worst drop and holds the sum, scaled by 1.25, against 3%.

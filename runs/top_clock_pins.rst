@@ -92,10 +92,10 @@ Sign-off on the result (``--only clocks,electrical,slack``, 3 cores) passed ever
    * - Figure
      - ``full_signoff_margin``
      - ``top_clock_pins``
-   * - worst register clock pin at TT
+   * - worst clock pin at TT, registers and tile clock pins
      - 68.7 ps (``g_core[6].u_egress/warp_valid``)
-     - 23.2 ps (``u_tile_6/clk``)
-   * - worst register clock pin at SS and FF
+     - 23.2 ps (``u_tile_6/clk``, a tile clock pin)
+   * - the same at SS and FF
      - not read
      - 34.0 ps and 18.3 ps
    * - port skew, worst
@@ -108,6 +108,6 @@ Sign-off on the result (``--only clocks,electrical,slack``, 3 cores) passed ever
      - none
      - none
 
-The register clock pin figures are the largest of the register clock pins' slews that sign-off's timer wrote at each corner (``register`` rows of its report); the clock tree's buffer and gate pins are judged by sign-off's slew item, which passed, and their figures were not read.
+The clock pin figures are the largest slews of the ``register`` rows that sign-off's timer wrote at each corner, which hold the top's register clock pins and the eight tile clock pins; at TT and SS the worst is a tile pin, and the worst register clock pin alone was 20.8 ps at TT in the closing run (sign-off's TT clock slew item, ``g_core[0].u_egress/send_late[6]``). The clock tree's buffer and gate pins are judged only by sign-off's 320 ps signal slew item, which passed, and their figures were not read here.
 Routing, DRC, LVS, IR and the own checks were not run on this trial: the closing run rebuilds the top with the same changes from a clean checkout.
 The row was removed in commit 5b3dd5b.
