@@ -4,7 +4,7 @@ Chip integration
 The PXD block (``pxd_top``) is delivered as a hard macro that contains eight instances of the hardened tile ``pxd_tile`` and the spine.
 It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C), and the block is not yet signed off (Open items below).
 ``make handoff`` writes every view named here into build/handoff from the final databases of both levels.
-Figures come from the release run ``release_1_0``, a clean-checkout ``make signoff`` that built both levels, ran both sign-offs and wrote the hand-off.
+Figures come from the release run ``release_1_0_1``, a clean-checkout ``make signoff`` of commit eb4fd5a that built both levels, ran both sign-offs and wrote the hand-off.
 
 Outline and origin
 ------------------
@@ -36,7 +36,7 @@ Every signal pin of the top is a rectangle on M5 at the die edge, on an M5 track
 The top's pins are placed by flow/pxd_top/pins.tcl, and their exact positions are in build/handoff/pxd_top/pxd_top.lef.
 A port that meets a tile pin is placed straight across from it, so each depth link lies under its own tile and each ``scan_out`` of a tile above it.
 
-.. list-table:: Pins of ``pxd_top`` (run ``release_1_0``)
+.. list-table:: Pins of ``pxd_top`` (run ``release_1_0_1``)
    :header-rows: 1
 
    * - Ports
@@ -90,7 +90,7 @@ It is a static input timed in the flow only, so its position changes no figure h
 
 The tile's pins are placed by flow/pxd_tile/pins.tcl and derived in doc/constraints.rst (Pins).
 
-.. list-table:: Pins of ``pxd_tile`` (run ``release_1_0``)
+.. list-table:: Pins of ``pxd_tile`` (run ``release_1_0_1``)
    :header-rows: 1
 
    * - Ports
@@ -187,28 +187,31 @@ Each tile pin is reached earlier than the top's registers by about the tile's ow
      - FF (ps)
      - Source
    * - mean arrival at the top's own registers
-     - 464.8
-     - 352.1
-     - 287.3
-     - top's sign-off, ``clock_arrival_clk_func_*`` (run ``release_1_0``)
+     - 462.7
+     - 350.3
+     - 285.8
+     - top's sign-off, ``clock_arrival_clk_func_*`` (run ``release_1_0_1``)
    * - arrival at the tile clock pins, earliest and latest rising edge over the eight
-     - 215.9 to 286.5
-     - 167.4 to 225.2
-     - 140.3 to 190.5
-     - ``make top-clock-arrival`` (scripts/tile_clock_arrival.tcl) on the build of run ``release_1_0``
+     - 218.5 to 269.9
+     - 169.5 to 210.2
+     - 142.2 to 176.4
+     - ``make top-clock-arrival`` (scripts/tile_clock_arrival.tcl) on the build of run ``release_1_0_1``
    * - mean arrival at the tile's registers from its clock pin
      - 234.8
      - 173.5
      - 139.0
-     - tile's sign-off (run ``release_1_0``)
+     - tile's sign-off (run ``release_1_0_1``)
    * - clock-tree path of the top's views, earliest to latest register, rising
-     - 408.7 to 494.5
-     - 313.8 to 381.8
-     - 259.8 to 318.2
-     - pin ``clk`` of build/handoff/pxd_top/pxd_top_{slow,typical,fast}.lib, written again from the databases of run ``release_1_0`` (runs/view_check.rst)
+     - 411.4 to 484.8
+     - 315.9 to 373.2
+     - 262.4 to 309.8
+     - pin ``clk`` of build/pxd_top/abstract/pxd_top_{slow,typical,fast}.lib (run ``release_1_0_1``)
 
 The tile pins' early and late figures include the 0.95 and 1.05 derates, and tile 7 is reached first and tile 2 last at every corner.
-The top's skew at its port registers is 29.3 ps at SS against a 50 ps limit, and its worst register clock pin has a slew of 20.8 ps at TT against 60 ps (run ``release_1_0``).
+The top's skew at its port registers is 26.2 ps at SS against a 50 ps limit (run ``release_1_0_1``).
+Sign-off holds the clock slew to 60 ps at TT at the clock pins of the top's registers only (1,878 pins), where the worst is 35.5 ps (``g_core[4].u_egress/send_late[0]``).
+The eight tile clock pins are not counted in that check, and the worst of them is ``u_tile_2/clk`` with 23.0 ps at TT.
+The buffer inputs inside the tree are held only to the 320 ps signal limit, and the worst of them is ``clock_trunk_0_buffer/A`` with 148.6 ps at TT (runs/open_items.rst).
 
 Timing views and port budgets
 -----------------------------
@@ -385,7 +388,7 @@ Scan
 
 Every flip-flop is a scan flop (``SDFH``, which inverts), and every clock gate passes the clock while ``scan_enable`` is high.
 Each chain shifts one bit a cycle from ``scan_in`` to ``scan_out``, timed at 100 MHz in ``shift``, and inverts the data once for every flop.
-The chain order is written by the flow to scan_chains.rpt under each level's reports, and ``make top-scan-check`` shifts a pattern through every chain of the final netlists (32,838 bits, run ``release_1_0``).
+The chain order is written by the flow to scan_chains.rpt under each level's reports, and ``make top-scan-check`` shifts a pattern through every chain of the final netlists (32,838 bits, run ``release_1_0_1``).
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +435,7 @@ Virus power and IR
 The power virus (``test=virus`` of the top testbench) is the block's worst load, and the package's bump plan is sized on it.
 ``make package-power`` (scripts/tile_virus_power.py) takes each tile instance's power from its own run in place (``make tile-instance-ir``) and the top's own from its whole sign-off, at the corner of the power analysis, TT at 0.7 V.
 Each rail carries the whole current.
-Figures are from run ``release_1_0``.
+Figures are from run ``release_1_0_1``.
 
 .. list-table::
    :header-rows: 1
@@ -492,20 +495,20 @@ Figures are from run ``release_1_0``.
      - c9r1
      - c9r0
    * - pxd_top own logic
-     - 38.519
-     - 55.03
-     - 68.78
+     - 38.369
+     - 54.81
+     - 68.52
      - c0r2, c2r2, c4r2, c6r2, c8r2 (over no tile)
      - c1r2, c3r2, c5r2, c7r2, c9r2 (over no tile)
    * - block
-     - 101.223
-     - 144.60
-     - 180.76
+     - 101.073
+     - 144.39
+     - 180.49
      - all 15
      - all 15
 
 Bumps are named as under Bumps, and a pad that lies only partly over a tile's outline is given with the share of its area over it.
-The top's own logic is the top's total less its tiles, and the sign-off's own total is 101.247 mW, because it counts every tile at the tile's own sign-off figure of 7.841 mW.
+The top's own logic is the top's total less its tiles, and the sign-off's own total is 101.097 mW, because it counts every tile at the tile's own sign-off figure of 7.841 mW.
 
 Static IR must stay within 3% per rail at 1.25 times the virus current, shared as 0.5% inside the tile and 1.9% from the bumps to the tile pins.
 ``make ir-budget`` (scripts/ir_budget.py) adds the worst tile instance in place to the top's worst drop and holds the sum, scaled by 1.25, against 3%.
@@ -524,34 +527,35 @@ The tile figure is the larger of the virus and the sustained workload, because t
      - Result
    * - VDD
      - 0.314
-     - 1.012
-     - 1.326
-     - 1.657
+     - 1.018
+     - 1.332
+     - 1.665
      - 3.0
-     - 1.343
+     - 1.335
      - pass
    * - VSS
      - 0.324
-     - 0.962
-     - 1.286
-     - 1.607
+     - 0.955
+     - 1.279
+     - 1.599
      - 3.0
-     - 1.393
+     - 1.401
      - pass
 
-All figures are from run ``release_1_0`` (runs/virus_ir_budget.rst).
+All figures are from run ``release_1_0_1`` (runs/release_1_0_1.rst), and the method is recorded in runs/virus_ir_budget.rst.
 The VDD tile figure is that of ``u_tile_0`` under the virus, and the VSS tile figure that of ``u_tile_0`` under the workload, against 0.259% under the virus.
 Static drop is linear in the load current, because the grid is a resistive network fed at fixed voltages, so the figures at 1.25 times are the analysed ones scaled by 1.25.
 The sum adds the worst drop inside any tile to the worst anywhere in the top, which bounds the drop at every cell.
 
 IR maps of the worst tile instance and of the top under the virus are in build/handoff/ir, one PNG and one CSV grid for each level and rail (scripts/ir_maps.py).
-The pictures of run ``release_1_0`` are kept as runs/ir_tile_VDD_release_1_0.png, runs/ir_tile_VSS_release_1_0.png, runs/ir_top_VDD_release_1_0.png and runs/ir_top_VSS_release_1_0.png.
+The top's pictures of run ``release_1_0_1`` are kept as runs/ir_top_VDD_release_1_0_1.png and runs/ir_top_VSS_release_1_0_1.png.
+The tile's pictures of that run are the same as those of run ``release_1_0``, runs/ir_tile_VDD_release_1_0.png and runs/ir_tile_VSS_release_1_0.png.
 
 Hand-off files
 --------------
 
 ``make handoff`` fails when any file is missing or empty, and writes MANIFEST with the SHA-256 of every other file.
-In run ``release_1_0`` it wrote the 37 files below and MANIFEST.
+In run ``release_1_0_1`` it wrote the 47 files below and MANIFEST.
 ``HANDOFF_BUILD`` points it at another build folder (default build).
 
 .. list-table::
@@ -601,7 +605,7 @@ Open items
 ----------
 
 The block is not signed off.
-In run ``release_1_0`` both levels' sign-offs say OPEN, the tile's on its mutants row and the top's on its ``levels`` row, and every other check that applies passed (25 at the tile, 27 at the top).
+In run ``release_1_0_1`` both levels' sign-offs say OPEN, the tile's on its mutants row and the top's on its ``levels`` row, and every other check that applies passed (25 at the tile, 27 at the top).
 Each row of signoff/pending is still open:
 
 .. list-table::
@@ -610,6 +614,6 @@ Each row of signoff/pending is still open:
    * - Key
      - Figure
    * - ``pxd_tile:mutants:all``
-     - 23 of 30 mutants caught at the tile against a bar of 26 (run ``release_1_0``); the survivors are tag-buffer bookkeeping that no port can show (runs/mutants.rst)
+     - 23 of 30 mutants caught at the tile against a bar of 26 (run ``release_1_0_1``); the survivors are tag-buffer bookkeeping that no port can show (runs/mutants.rst)
    * - ``pxd_top:levels:*``
-     - the tile's whole sign-off says OPEN (its mutants row), so the top's ``levels`` check cannot pass
+     - the tile's sign-off does not pass (its mutants row), so the top's ``levels`` check cannot pass

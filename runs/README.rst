@@ -458,3 +458,30 @@ Overflow and DRC counts come from routing and are blank before it.
      - 0
      - 0
      - 3,306
+   * - views written again from ``release_1_0``
+     - both
+     - the six views of each level written again from the final databases of ``release_1_0`` with flow/common/timing_view.tcl, and ``make view-check`` on them and on release 1.0's views (runs/view_check.rst): release 1.0's fail (the top's fast clock-tree path 259.8 above 175.0 ps), the new ones pass within 0.15 ps
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``release_1_0_1``
+     - tile
+     - ``make signoff`` from a clean checkout of commit eb4fd5a (runs/release_1_0_1.rst): the same netlist and DEF as ``release_1_0``; SIGNOFF OPEN on mutants only (23 of 30); ``--release`` fails on mutants
+     - +33.1
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 2,342
+   * - ``release_1_0_1``
+     - top
+     - the same run, laid out again against the corrected tile views: the ECO repaired 3 slew violations and the flow's ``scan_enable`` path and routed 42 nets again; SIGNOFF OPEN on ``levels`` only; worst register clock pin 35.5 ps at TT; IR 1.018% VDD, 0.955% VSS, 1.665% and 1.599% with the tile at 1.25 times the virus current; every own check and the view check pass; 101.097 mW
+     - +43.9
+     - 0
+     - +13.9
+     - 0
+     - 0
+     - 3,288

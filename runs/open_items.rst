@@ -22,7 +22,7 @@ Top levels (``pxd_top:levels:*``)
 ---------------------------------
 
 The top's ``levels`` check passes only when the tile's own whole run says PASS, and the tile's says OPEN on the row above.
-Everything else in the top's whole run is recorded in runs/release_1_0.rst.
+Everything else in the top's whole run is recorded in runs/release_1_0_1.rst.
 
 Known weaknesses without a row
 ------------------------------
@@ -32,3 +32,5 @@ Known weaknesses without a row
 * The top ECO's retry after DRT-1231 (a pin without an access point) has never run.
 * ``scan_enable`` enters over tile 7's pin, where the loop for ports that meet a tile pin puts it, not beside the clock; flow/pxd_top/pins.tcl says so, and no check holds its position.
 * The tile bench's idle bound is held at its limit only for the lower bound (doc/verification.rst).
+* Sign-off holds the top's register clock pins to 60 ps at TT (35.5 ps in run ``release_1_0_1``), but the pins inside its tree only to the 320 ps signal limit. A read-only census of every clock-tree pin on sign-off's database and extraction of run ``release_1_0_1`` found 26 buffer inputs over 60 ps at TT: the two trunk buffers (148.6 and 134.7 ps, each driven across the spine's half) and the level-4 buffers below clock gates 5 and 10 (64 to 99 ps). Release 1.0's layout had only the two trunk buffers over 60 ps (180.4 and 129.2 ps). The census script is not part of the project, and nothing holds these figures.
+* flow/common/timing_view.tcl and scripts/view_figures.tcl each read an output's load limit from the same report in the same way, so that part of the view check is not independent of the view it checks.

@@ -25,16 +25,16 @@ pxd_top,bench_virus_start_ns,141
 pxd_top,bench_warp_latency_cycles,9
 pxd_top,bench_workload_end_ns,2134
 pxd_top,bench_workload_start_ns,134
-pxd_top,cell_area_um2,3306.47
+pxd_top,cell_area_um2,3287.8
 pxd_top,core_area_um2,69530.6
 pxd_top,die_area_um2,70221.9
 pxd_top,excepted_endpoints,4
 pxd_top,exceptions,3
-pxd_top,hold_slack_ns,0.01077
+pxd_top,hold_slack_ns,0.013905
 pxd_top,max_delays_ns,0.5
 pxd_top,period_ns,1
-pxd_top,power_mw,101.247
-pxd_top,setup_slack_ns,0.039876
+pxd_top,power_mw,101.097
+pxd_top,setup_slack_ns,0.043928
 pxd_top,synth_cells,12791
 pxd_top,timed_endpoints,15034
-pxd_top,wire_length_um,811200
+pxd_top,wire_length_um,809790

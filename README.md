@@ -5,31 +5,34 @@ Eight identical tiles each take one depth unit's visible-pixel stream, a row of 
 A spine along the north edge sends each warp, as two 140-bit beats, to the core that owns its screen tile, against per-core credits.
 The block is implemented in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as one hardened tile (`pxd_tile`) placed eight times and a top level (`pxd_top`).
 
-**Status: release 1.0, not signed off.** Run `release_1_0`, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 5b3dd5b with an empty build folder (runs/release_1_0.rst), built both levels from RTL to GDS and ran both whole sign-offs, every own check and the hand-off views; every own check passed. The top's whole sign-off says OPEN on one row, `levels`, which waits for the tile. The tile's says OPEN on one row, its mutants: 23 of 30 caught against a bar of 26, with the seven survivors unobservable at the ports because of three facts of the tag buffer that `make proofs` proves on the RTL (runs/open_items.rst). `signoff run --release` fails at both levels on those two rows. Every other target below is met. The RTL has been frozen since commit 949be41 (doc/plan.rst).
+**Status: release 1.0.1, not signed off.** Run `release_1_0_1`, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit eb4fd5a with an empty build folder (runs/release_1_0_1.rst), built both levels from RTL to GDS and ran both whole sign-offs, every own check, the check of the timing views and the hand-off; every own check passed. The top's whole sign-off says OPEN on one row, `levels`, which waits for the tile. The tile's says OPEN on one row, its mutants: 23 of 30 caught against a bar of 26, with the seven survivors unobservable at the ports because of three facts of the tag buffer that `make proofs` proves on the RTL (runs/open_items.rst). `signoff run --release` fails at both levels on those two rows. Every other target below is met. The RTL has been frozen since commit 949be41 (doc/plan.rst).
 
-![Top level of run release_1_0: eight tiles along the south edge, the 48 um spine above them with the beat buses on M4, the egresses along the north edge](runs/layout_top_release_1_0.png)
+Release 1.0.1 corrects the timing views of release 1.0 (run `release_1_0`, commit 5b3dd5b, runs/release_1_0.rst), whose top fast view gave a clock-tree path with its minimum above its maximum: the views now carry the tiles' own clock trees, clock-to-output tables timed on the netlist, an earliest-arrival twin for each corner and load and slew limits on every pin, and `make view-check` compares them with each level's own timing (runs/view_check.rst). The tile is unchanged; the top was laid out again from the same RTL and scripts against the corrected tile views.
 
-The picture is made by `make pictures` (scripts/layout_picture.tcl) from the top's final database of run `release_1_0`; runs/layout_tile_release_1_0.png shows the tile with the scatter's cells marked.
+![Top level of run release_1_0_1: eight tiles along the south edge, the 48 um spine above them with the beat buses on M4, the egresses along the north edge](runs/layout_top_release_1_0_1.png)
+
+The picture is made by `make pictures` (scripts/layout_picture.tcl) from the top's final database of run `release_1_0_1`; runs/layout_tile_release_1_0.png shows the tile, which is the same in both releases, with the scatter's cells marked.
 
 ## Targets and results
 
-Every figure is from run `release_1_0` and sign-off's extraction unless another run is named; run names refer to runs/README.rst.
+Every figure is from run `release_1_0_1` and sign-off's extraction unless another run is named; run names refer to runs/README.rst.
 
 | Target | Specification | Measured |
 | --- | --- | --- |
-| Clock at SS, `func` | 1.0 ns, WNS >= 0 | tile +33.1 ps, top +39.9 ps, TNS 0 |
-| Hold at SS and FF | >= 0 with 8 ps uncertainty | tile +5.7 ps, top +10.8 ps, the worst over both modes and all corners |
-| Flat timing across both levels | both netlists and parasitics, `func` and `shift`, SS and FF | all four pass; `func` at SS +35.0 ps whole, +69.3 ps across the tile boundary, +35.8 ps inside the tiles; hold +5.7 ps worst (inside `u_tile_4`, `func` at FF) (scripts/flat_timing.tcl) |
+| Clock at SS, `func` | 1.0 ns, WNS >= 0 | tile +33.1 ps, top +43.9 ps, TNS 0 |
+| Hold at SS and FF | >= 0 with 8 ps uncertainty | tile +5.7 ps, top +13.9 ps, the worst over both modes and all corners |
+| Flat timing across both levels | both netlists and parasitics, `func` and `shift`, SS and FF | all four pass; `func` at SS +35.0 ps whole, +69.7 ps across the tile boundary, +35.8 ps inside the tiles; hold +5.7 ps worst (inside `u_tile_4`, `func` at FF), +9.4 ps across the boundary (scripts/flat_timing.tcl) |
 | Modes | `func` 1.0 ns, `shift` 10 ns, full scan, clock gating | both modes timed at both levels; scan shift through all 36 chains of the final top with its eight tiles, 32,838 bits (scripts/scan_shift.py) |
-| Signal slew | at most 320 ps | no pin over; worst 314.9 ps at SS, 302.2 ps at TT, 309.1 ps at FF |
-| Clock slew | at most 60 ps at TT | worst clock pin 23.2 ps at TT (34.0 ps at SS, 18.3 ps at FF) at the top, in both modes; the tile passes |
-| Port budgets | 450 ps in on `depth_*`, 500 ps on credits, 550 ps out on `warp_*` | constraints/pxd_top.func.sdc; `sdc`, `constrained` and port skew (29.3 ps) pass |
-| SLVT share | at most 35% of cells | tile 11.2%, top 22.2% (scripts/check_vt_share.tcl) |
+| Signal slew | at most 320 ps | no pin over; worst 316.8 ps at SS, 300.9 ps at TT, 293.1 ps at FF |
+| Clock slew | at most 60 ps at TT | worst register clock pin 35.5 ps at TT (42.6 ps at SS, 32.8 ps at FF) and worst tile clock pin 23.0 ps at TT (`u_tile_2/clk`) at the top, in both modes; the tile passes; buffer inputs inside the top's tree reach 148.6 ps at TT and are held only to the 320 ps signal limit (runs/open_items.rst) |
+| Port budgets | 450 ps in on `depth_*`, 500 ps on credits, 550 ps out on `warp_*` | constraints/pxd_top.func.sdc; `sdc`, `constrained` and port skew (26.2 ps) pass |
+| SLVT share | at most 35% of cells | tile 11.2%, top 22.4% (scripts/check_vt_share.tcl) |
 | Tile utilization and outline | 52%, portrait near 1:1.6, fixed at RTL freeze | 51.5% after placement (scripts/check_floorplan.tcl); core 51.678 x 82.62 um, 1.599; die 4,548.2 um2 within the frozen 4,548.3 |
 | Top outline, channels | fixed at RTL freeze; channels at most 12 um | die 501.12 x 140.13 um, 70,222 um2 within the frozen 70,222.0; channels 7.986 um (scripts/check_top_floorplan.tcl) |
 | Routing layers | tile M1 to M6, top M1 to M7, M8 and M9 power | both `routing` checks pass; 440 of the tile's 1,320 M6 tracks kept free in 11 bands |
-| Static IR at 1.25 times the virus current | 3% per rail | 1.657% VDD and 1.607% VSS: the worst tile instance in place (0.314% VDD under the virus, 0.324% VSS in the scatter under the sustained workload, which binds there) plus the top (1.012% VDD, 0.962% VSS), times 1.25 (scripts/ir_budget.py, runs/virus_ir_budget.rst) |
-| Virus power against the workload | at least equal | tile 7.841 against 7.312 mW (1.072), top 101.247 against 93.968 mW (1.077) |
+| Static IR at 1.25 times the virus current | 3% per rail | 1.665% VDD and 1.599% VSS: the worst tile instance in place (0.314% VDD under the virus, 0.324% VSS in the scatter under the sustained workload, which binds there) plus the top (1.018% VDD, 0.955% VSS), times 1.25 (scripts/ir_budget.py, runs/virus_ir_budget.rst) |
+| Virus power against the workload | at least equal | tile 7.841 against 7.312 mW (1.072), top 101.097 against 93.880 mW (1.077) |
+| Timing views | usable by chip integration | SS, TT and FF views of both levels, each with an earliest-arrival twin, within 0.15 ps of each level's own timing on every input constraint, clock-to-output delay and clock-tree path; `make view-check` passes at both levels (runs/view_check.rst) |
 | Latency without contention | at most 10 cycles | 9 (7 for an isolated warp), bench `test=latency` |
 | Throughput | 32 quads a cycle | 32.0000, bench `test=workload` |
 | Size | 24,000 cells a tile and 15,000 for the top planned | 14,027 and 12,791 cells after synthesis |
@@ -56,12 +59,13 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 | Command | What it does |
 | --- | --- |
-| `make test` | the landing checks: lock, design and bench at both levels, mutants at both levels, the tile flow through placement with its floorplan and CI gates, early sign-off of both levels' constraints, the tile's proofs; ends with `N passed, N failed` |
+| `make test` | the landing checks: lock, design and bench at both levels, mutants at both levels, the tile flow through placement with its floorplan and CI gates, early sign-off of both levels' constraints, the tile's proofs, the view check's own cases; ends with `N passed, N failed` |
 | `make tile-place`, `make top-place` | a level through placement (the top needs `make tile-abstract` first) |
 | `make model` | the protocol models (outside the landing checks) |
 | `make proofs` | SBY proof of the tile's tag-buffer bounds on its RTL (`make -j2 proofs` for two at a time, as the landing checks run it); `make proofs-bad-bound` shows the live-entry bound failing at 13 |
 | `make signoff` | both levels to GDS, the whole sign-off of each, the own checks and the hand-off views (scripts/full_signoff.sh); passes only on SIGNOFF PASS at both levels; `SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv |
-| `make handoff` | GDS, LEF, Liberty and SPEF for each corner, netlist and SDC for each mode of both levels, the virus IR maps, the IR budget and the per-tile virus power, in build/handoff with a MANIFEST; doc/integration.rst lists each file |
+| `make view-check` | each level's timing views against its final netlist with sign-off's extraction at SS, TT and FF (scripts/view_figures.tcl, scripts/view_check.py); `make view-check-tests` runs its own cases |
+| `make handoff` | GDS, LEF, Liberty and SPEF for each corner, netlist and SDC for each mode of both levels, the view check's reports, the virus IR maps, the IR budget and the per-tile virus power, in build/handoff with a MANIFEST (47 files in run `release_1_0_1`); doc/integration.rst lists each file |
 
 `make test` is the test command that `.ci/run` calls.
 
@@ -72,4 +76,4 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 ## Open items
 
 signoff/pending lists what does not pass, each row with its figure: the tile's mutants and, through them, the top's `levels`.
-runs/open_items.rst gives the account behind each row and the known weaknesses that carry no row, and runs/closure.rst the way each class of violation went from run `full_signoff_margin` to `release_1_0`.
+runs/open_items.rst gives the account behind each row and the known weaknesses that carry no row, and runs/closure.rst the way each class of violation went from run `full_signoff_margin` to `release_1_0`, and runs/release_1_0_1.rst what changed in release 1.0.1.
