@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 LEVELS := pxd_tile pxd_top
 
-.PHONY: help test function mutants signoff handoff model xcheck vt-check tile-abstract-placed tile-instance-ir tile-workload-ir ir-budget pictures package-power top-clock-arrival view-check view-check-tests
+.PHONY: help test function mutants signoff handoff model xcheck vt-check tile-abstract-placed tile-instance-ir tile-workload-ir ir-budget pictures package-power top-clock-arrival view-check view-check-tests clock-slew-check clock-slew-tests
 
 help:
 	@echo "make test       checks run on every landing (function, mutants, tile placement, early sign-off, proofs)"
@@ -16,6 +16,7 @@ help:
 	@echo "make signoff    both levels to GDS, the whole sign-off of each, the own checks and the hand-off views"
 	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF and SDC of both levels, IR maps and power table in build/handoff"
 	@echo "make view-check each level's timing views against its final netlist and sign-off's extraction"
+	@echo "make clock-slew-check  every clock-network pin of both levels against the clock-path limit, each corner and mode"
 
 -include flow/flow.mk
 -include flow/top.mk
@@ -148,6 +149,16 @@ view-check:
 # the view check's own cases: each bad case must fail, the good one pass
 view-check-tests:
 	tests/view_check/run.sh
+
+# every pin of both levels' clock networks against the clock-path transition
+# limit of their SDC, at SS, TT and FF in func and shift, on the final
+# netlists and sign-off's extraction (scripts/clock_slew_check.sh)
+clock-slew-check:
+	BUILD=$(HANDOFF_BUILD) scripts/clock_slew_check.sh
+
+# the clock slew check's own cases: each bad case must fail, the good one pass
+clock-slew-tests:
+	tests/clock_slew/run.sh
 
 handoff: view-check
 	rm -rf $(HANDOFF)

@@ -6,6 +6,13 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# clock-path transition (ps)
+# Sign-off holds register clock pins to 60 ps at TT. The same edge at SS is
+# 60 ps times the slow corner's slowdown of the tree's cells, at least 1.323
+# (doc/constraints.rst), so every pin of the clock network, inside the tree
+# too, is held to 79 ps at every corner.
+set_max_transition -clock_path 79 [get_clocks clk]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95

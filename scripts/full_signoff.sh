@@ -8,7 +8,8 @@
 # workload beside the top's sign-off (6 and 8 cores), the top's scan shift,
 # SLVT share and flat timing beside its power comparison (1, 1, 1 and 8
 # cores) once the IR runs are done, and then the IR budget, the pictures and
-# the per-tile power (1 core each), and the views' check before the hand-off.
+# the per-tile power (1 core each), and the views' check and the clock-tree
+# slew check (6 sessions side by side) before the hand-off.
 set -u
 cd "$(dirname "$0")/.."
 log=build/full_signoff
@@ -89,6 +90,7 @@ if passed top_layout; then
     step pictures make pictures
     step package_power make package-power
     step view_check make view-check
+    step clock_slew make clock-slew-check
     step handoff make handoff
 fi
 if [ -n "${ir_job:-}" ]; then
@@ -97,7 +99,7 @@ fi
 
 names="tile_layout top_layout tile_signoff tile_floorplan tile_scan xcheck tile_power tile_instance_ir
 tile_workload_ir top_signoff top_floorplan top_sources top_scan vt_share flat_timing top_power ir_budget
-pictures package_power view_check handoff"
+pictures package_power view_check clock_slew handoff"
 failed=0
 for name in $names; do
     result=$(cat "$log/$name.result" 2>/dev/null || echo "not run")

@@ -2,7 +2,7 @@
 # checks made on every landing: function, coverage and mutants at both
 # levels, the tile flow through placement with its own checks, early
 # sign-off of the constraints at both levels, the tile's proofs and the
-# view check's cases
+# cases of the view check and of the clock slew check
 set -u
 cd "$(dirname "$0")/.."
 log=build/ci
@@ -46,10 +46,11 @@ layout_checks() {
 }
 
 # proofs of the tile's tag-buffer invariant, two tasks at a time, and the
-# view check's own cases
+# view check's and the clock slew check's own cases
 proof_checks() {
     step proofs make -j2 proofs
     step view_check_cases make view-check-tests
+    step clock_slew_cases make clock-slew-tests
 }
 
 function_checks &
@@ -57,7 +58,7 @@ layout_checks &
 proof_checks &
 wait
 
-expected="xcheck tile_function top_function tile_coverage top_coverage top_mutants tile_mutants tile_place tile_flow_gate tile_floorplan tile_early tile_abstract top_synth top_early proofs view_check_cases"
+expected="xcheck tile_function top_function tile_coverage top_coverage top_mutants tile_mutants tile_place tile_flow_gate tile_floorplan tile_early tile_abstract top_synth top_early proofs view_check_cases clock_slew_cases"
 passed=0
 failed=0
 for name in $expected; do
