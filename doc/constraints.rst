@@ -537,3 +537,29 @@ Checks
      - M7 at most, in the database and the flow's settings, no signal wire above M7
    * - supply
      - VDD and VSS on M8 and M9, M7 straps at the same offsets over every tile and at most 10 um apart, nothing else on M8 or M9
+
+Transition limits
+-----------------
+
+Both levels hold every signal pin to the cells' own limit of 320 ps and every pin of the clock network to a clock-path limit of 79 ps, at every corner.
+
+Clock path
+~~~~~~~~~~
+
+Sign-off holds register clock pins to 60 ps at TT.
+A clock edge that meets that limit at TT is slower at SS by the slow corner's slowdown of the cells that drive it.
+For the cells of both trees (``BUFx12f``, ``BUFx12``, ``BUFx4f`` and ``BUFx2`` in LVT, and the ``ICGx1`` clock gate), the ratio of the SS output transition to the TT one at the same input slew and load is 1.323 to 1.552 over the table entries whose TT transition lies between 30 and 90 ps, the falling edge of ``BUFx12f`` lowest and the rising edge of ``ICGx1`` highest (1.316 to 1.553 over whole tables), as ``scripts/clock_slew_ratio.py`` reads them from the kit's NLDM tables.
+The smallest ratio gives the tightest limit: 60 ps x 1.323 = 79.4 ps, taken down to 79 ps.
+Both SDCs (``constraints/pxd_tile.sdc`` and ``constraints/pxd_top.sdc``, and so both modes) set it with ``set_max_transition -clock_path 79 [get_clocks clk]``, and it applies at every corner: at TT it is looser than the register clock pins' 60 ps, which sign-off checks as well, and at SS it asks of every pin inside the tree what the register pins' limit asks at TT.
+Wire-dominated edges hardly change with the corner (the top's trunk read 158.6 ps at SS, 148.6 at TT and 144.6 at FF in run ``release_1_0_1``), so SS binds.
+The flow's repair leaves clock nets alone, so the trees are built to the limit (doc/plan.rst, Clock tree), and ``make clock-slew-check`` checks it on the final layouts: on each level's final netlist with sign-off's extraction, at SS, TT and FF in ``func`` and ``shift``, it reads the slew at the ``clk`` port, at every input and output of each buffer, inverter, clock gate or other cell of the tree, at every register clock pin and, at the top, at every tile clock pin (``scripts/clock_slew.tcl``), and fails on any pin over the SDC's limit and on a missing file, mode, corner, class of pin or end line (``scripts/clock_slew_check.py``).
+It is a step of ``make signoff``, and its cases (``tests/clock_slew/run.sh``, ``make clock-slew-tests``) are in the landing checks; on the top of release 1.0.1 it fails with ``clock_trunk_0_buffer/A`` at 158.6 ps (SS).
+
+Signal slew margin
+~~~~~~~~~~~~~~~~~~
+
+The last design repair of each level, its ECO on the routed database, holds every signal pin to 90% of its limit (``repair_design -slew_margin 10``, 288 ps), and runs when any signal pin is over 288 ps as well as on a violation.
+It reads the flow's extraction, which is the same as sign-off's: in run ``release_1_0_1`` every input pin over 200 ps (4,226 at the top, 681 in the tile) read the same slew at SS on both to 0.01 ps.
+A pin whose net the repair leaves alone therefore keeps its figure at sign-off, at most 288 ps.
+That leaves 16 ps below 304 ps, 5% under the limit, for the nets that the repair changes and routes again, which it estimates at twice the platform's wire values at the top; the ECO reports its worst signal pin after routing, on a new extraction.
+Earlier stages keep their own margins: the top's repair after global routing works to 30% (224 ps, ``flow/pxd_top/pre_global_route.tcl``).

@@ -172,6 +172,9 @@ Clock tree
 The tile's tree starts at its clock pin in the middle of its north edge.
 The top's tree runs a trunk along the spine from the ``clk`` pin in the middle of the north edge, with one branch to each tile's clock pin and branches to the spine's register groups: one for each clock gate, and one for each tile column's ungated registers on each side of the trunk, so that no leaf of the tree reaches both the egresses by the north edge and the arbitration region or a ring stage on the spine's south side (runs/top_margin_route.rst).
 A register more than 15 um from every other register on its side of the trunk gets a branch of its own, and each clock gate's branch buffer stands beside its gate (runs/top_clock_pins.rst).
+The trunk halves the row of tile columns at each of its three levels, and a node more than 45 um from its parent is reached through repeaters spaced evenly on the way, so that no trunk net drives across half the spine; every column node is reached through the same buffers and the same length of wire.
+Below the branch buffers the tree builder builds the leaf trees, and a leaf-tree net that drives more than eight buffers and no register is split into groups of four behind a buffer each.
+Every pin of both trees is held to the clock-path limit of doc/constraints.rst (Transition limits) at every corner, and ``make clock-slew-check`` checks it on the final layouts.
 Each egress's ``warp_valid`` and ``warp_last`` ports lie beside its ``credit_return`` port, over the egress's ungated registers, so that those output registers stay in their group.
 It launches each tile pin early by the tile's insertion delay, taken from the tile's timing view, so that tile and spine registers meet within the skew budget at every port register.
 The project's flat timing script checks this on the final netlists and parasitics of both levels.

@@ -9,6 +9,8 @@ TILE_VIEWS ?= $(TOP_ROOT)/build/pxd_tile/abstract
 TILE_LEF ?= $(TILE_VIEWS)/pxd_tile.lef
 TILE_LIB_SLOW ?= $(TILE_VIEWS)/pxd_tile_slow.lib
 TILE_LIB_FAST ?= $(TILE_VIEWS)/pxd_tile_fast.lib
+TILE_LIB_SLOW_MIN ?= $(TILE_VIEWS)/pxd_tile_slow_min.lib
+TILE_LIB_FAST_MIN ?= $(TILE_VIEWS)/pxd_tile_fast_min.lib
 TILE_FINAL ?= $(TOP_ROOT)/build/pxd_tile/results/asap7/pxd_tile/base
 TILE_GDS ?= $(TILE_FINAL)/6_final.gds
 
@@ -31,6 +33,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   TILE_LEF=$(TILE_LEF) \
   TILE_LIB_SLOW=$(TILE_LIB_SLOW) \
   TILE_LIB_FAST=$(TILE_LIB_FAST) \
+  TILE_LIB_SLOW_MIN=$(TILE_LIB_SLOW_MIN) \
+  TILE_LIB_FAST_MIN=$(TILE_LIB_FAST_MIN) \
   TILE_GDS=$(TILE_GDS) \
   WORK_HOME=$(TOP_BUILD) \
   RESULTS_DIR=$(TOP_RESULTS) \
@@ -40,7 +44,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(TOP_CORES) \
   DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-$(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_GDS):
+$(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST) $(TILE_LIB_SLOW_MIN) $(TILE_LIB_FAST_MIN) $(TILE_GDS):
 	@echo "missing tile view $@ (make tile-eco and tile-abstract write it)" >&2
 	@exit 1
 
@@ -57,10 +61,10 @@ TOP_SETTINGS = $(TOP_HOOKS)/config.mk $(TOP_ROOT)/constraints/pxd_top.sdc
 $(eval $(call top_digest,synth,$(TOP_SETTINGS) $(TOP_RTL) $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)))
 $(eval $(call top_digest,floorplan,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,post_floorplan.tcl floorplan.tcl pdn.tcl bumps.tcl) $(TOP_ROOT)/flow/common/scan_swap.tcl))
 $(eval $(call top_digest,place,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,pins.tcl global_place.tcl) $(TOP_ROOT)/flow/common/scan_stitch.tcl))
-$(eval $(call top_digest,cts,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,clock_tree.tcl post_cts.tcl)))
-$(eval $(call top_digest,route,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,pre_global_route.tcl post_global_route.tcl)))
+$(eval $(call top_digest,cts,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,clock_tree.tcl post_cts.tcl tile_min_views.tcl) $(TILE_LIB_SLOW_MIN) $(TILE_LIB_FAST_MIN)))
+$(eval $(call top_digest,route,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,pre_global_route.tcl post_global_route.tcl tile_min_views.tcl)))
 $(eval $(call top_digest,final,$(TOP_SETTINGS) $(TOP_HOOKS)/final_report.tcl $(TILE_GDS)))
-$(eval $(call top_digest,eco,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,eco_extract.tcl eco.tcl)))
+$(eval $(call top_digest,eco,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,eco_extract.tcl eco.tcl tile_min_views.tcl)))
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -81,7 +85,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_STAMPS)/floorpl
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_STAMPS)/place.md5
 	$(TOP_ORFS) do-place
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.md5
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_STAMPS)/cts.md5 | $(TILE_LIB_SLOW_MIN) $(TILE_LIB_FAST_MIN)
 	$(TOP_ORFS) do-cts
 
 # global routing stops on overflow, and its hook stops on timing, before

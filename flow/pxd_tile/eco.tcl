@@ -22,15 +22,47 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
+
+# signal slew margin
+# The last design repair holds every signal pin to 90% of its limit: 288 ps
+# against the cells' 320 ps (doc/constraints.rst). Sign-off's extraction is
+# the one this ECO reads (in run release_1_0_1 the same to 0.01 ps at every
+# input pin over 200 ps), so a pin that the repair leaves alone keeps its
+# figure at sign-off, and 288 ps leaves 16 ps below the 304 ps at which a
+# pin is within 5% of the limit for the nets that it changes and routes
+# again. The ECO runs when a signal pin is over 288 ps too.
+set ::slew_margin 10
+proc signal_slew_over {threshold} {
+  set count 0
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [get_pins -hierarchical *] {
+    if {[sta::is_clock $pin] || [sta::pin_direction $pin] ne "input"} continue
+    set vertex [lindex [$pin vertices] 0]
+    if {$vertex eq "" || $vertex eq "NULL"} continue
+    set slew [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$slew > $threshold} {
+      incr count
+    }
+  }
+  return [list $count $worst $worst_pin]
+}
+
 proc timing_open {label} {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
   set failing [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
-  utl::info FLW 961 [format "%s: setup %.1f ps, hold %.1f ps, %d hold endpoints failing, %d slew and %d capacitance violations" \
-    $label $setup $hold $failing $slew $capacitance]
-  return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0}]
+  set threshold [expr {320.0 * (100 - $::slew_margin) / 100}]
+  lassign [signal_slew_over $threshold] over worst worst_pin
+  utl::info FLW 961 [format "%s: setup %.1f ps, hold %.1f ps, %d hold endpoints failing, %d slew and %d capacitance violations, %d signal pins over %.0f ps (worst %.1f ps at %s)" \
+    $label $setup $hold $failing $slew $capacitance $over $threshold $worst $worst_pin]
+  return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0 || $over > 0}]
 }
 
 # net signatures, to find the nets that the repair touches
@@ -70,7 +102,7 @@ global_route -start_incremental
 # delay cells for hold, as in the tree step
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*]
-repair_design -verbose
+repair_design -slew_margin $::slew_margin -verbose
 repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 set locked {}
@@ -102,7 +134,25 @@ dict for {name pins} $after {
 }
 utl::info FLW 963 "$touched nets to route again"
 global_route -end_incremental
+
+# The detailed router routes every net with a non-default rule again, wires
+# and all, which would route the clock tree again for a repair elsewhere
+# (seen at the top, where it moved every clock net with the tree's rule).
+# The rule is taken off those nets while the router runs, so that it keeps
+# their wires, and put back after.
+set held_rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend held_rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+utl::info FLW 964 "[expr {[llength $held_rules] / 2}] nets with a non-default rule held during detailed routing"
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+foreach {net rule} $held_rules {
+  $net setNonDefaultRule $rule
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -58,18 +58,37 @@ set trunk_y [[odb::dbDoubleProperty_find $block trunk_y] getValue]
 
 # trunk
 # Each level halves the row of tile columns, so every column node is reached
-# through the same number of buffers and the same length of wire.
-proc build_trunk {name input columns y} {
+# through the same number of buffers and the same length of wire. A node more
+# than trunk_segment from its parent is reached through repeaters spaced
+# evenly on the way, so that no trunk net drives across half the spine: in
+# run release_1_0_1 the root drove 124 um to each side, and the inputs at the
+# end read 148.6 and 134.7 ps at TT against the clock-path limit of 79 ps
+# (doc/constraints.rst). With 45 um the root and its repeaters drive 41 um
+# each, and every net below 31 um, as far as the third level's nets, whose
+# loads read under 55 ps at SS in that run.
+# Repeaters on both sides of a node come in equal numbers, since the columns
+# stand evenly about the middle, so the column nodes stay balanced.
+set ::trunk_segment 45.0
+proc trunk_repeaters {name input from to y} {
+  set count [expr {int(ceil(abs($to - $from) / $::trunk_segment)) - 1}]
+  for {set i 1} {$i <= $count} {incr i} {
+    set x [expr {$from + ($to - $from) * $i / ($count + 1.0)}]
+    set input [clock_buffer ${name}_repeat_$i BUFx12f_ASAP7_75t_L $x $y $input]
+  }
+  return $input
+}
+proc build_trunk {name input from columns y} {
   set x [expr {[tcl::mathop::+ {*}$columns] / [llength $columns]}]
+  set input [trunk_repeaters $name $input $from $x $y]
   set output [clock_buffer $name BUFx12f_ASAP7_75t_L $x $y $input]
   if {[llength $columns] == 1} {
     return [list $output]
   }
   set half [expr {[llength $columns] / 2}]
-  concat [build_trunk ${name}_0 $output [lrange $columns 0 $half-1] $y] \
-    [build_trunk ${name}_1 $output [lrange $columns $half end] $y]
+  concat [build_trunk ${name}_0 $output $x [lrange $columns 0 $half-1] $y] \
+    [build_trunk ${name}_1 $output $x [lrange $columns $half end] $y]
 }
-set column_nets [build_trunk clock_trunk $clock_net $columns $trunk_y]
+set column_nets [build_trunk clock_trunk $clock_net [expr {[tcl::mathop::+ {*}$columns] / [llength $columns]}] $columns $trunk_y]
 
 proc nearest_column {x columns} {
   set best 0

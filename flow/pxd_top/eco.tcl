@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
+source [file join [file dirname [info script]] tile_min_views.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set start [clock seconds]
@@ -17,15 +18,47 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 read_parasitics $spef
 
+
+# signal slew margin
+# The last design repair holds every signal pin to 90% of its limit: 288 ps
+# against the cells' 320 ps (doc/constraints.rst). Sign-off's extraction is
+# the one this ECO reads (in run release_1_0_1 the same to 0.01 ps at every
+# input pin over 200 ps), so a pin that the repair leaves alone keeps its
+# figure at sign-off, and 288 ps leaves 16 ps below the 304 ps at which a
+# pin is within 5% of the limit for the nets that it changes and routes
+# again. The ECO runs when a signal pin is over 288 ps too.
+set ::slew_margin 10
+proc signal_slew_over {threshold} {
+  set count 0
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [get_pins -hierarchical *] {
+    if {[sta::is_clock $pin] || [sta::pin_direction $pin] ne "input"} continue
+    set vertex [lindex [$pin vertices] 0]
+    if {$vertex eq "" || $vertex eq "NULL"} continue
+    set slew [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$slew > $threshold} {
+      incr count
+    }
+  }
+  return [list $count $worst $worst_pin]
+}
+
 proc timing_open {label} {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
   set failing [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
-  utl::info FLW 431 [format "%s: setup %.1f ps, hold %.1f ps, %d hold endpoints below zero, %d slew and %d capacitance violations" \
-    $label $setup $hold $failing $slew $capacitance]
-  expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0}
+  set threshold [expr {320.0 * (100 - $::slew_margin) / 100}]
+  lassign [signal_slew_over $threshold] over worst worst_pin
+  utl::info FLW 431 [format "%s: setup %.1f ps, hold %.1f ps, %d hold endpoints below zero, %d slew and %d capacitance violations, %d signal pins over %.0f ps (worst %.1f ps at %s)" \
+    $label $setup $hold $failing $slew $capacitance $over $threshold $worst $worst_pin]
+  expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0 || $over > 0}
 }
 
 # With nothing to repair the routed database is taken as it is, as the fill
@@ -96,7 +129,7 @@ rename set_wire_rc ""
 rename set_wire_rc_platform set_wire_rc
 estimate_parasitics -placement
 read_parasitics $spef
-repair_design -verbose
+repair_design -slew_margin $::slew_margin -verbose
 # pins that the design repair leaves over their slew limit
 report_check_types -max_slew -violators
 # Extracted parasitics leave no routing estimate to guard against, so the

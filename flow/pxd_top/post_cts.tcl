@@ -1,6 +1,64 @@
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+source [file join [file dirname [info script]] tile_min_views.tcl]
+
+# wide leaf-tree nets
+# The tree builder drives every cluster buffer of a large clock gate's
+# registers from one buffer: sixteen loads under each egress's data gate. In
+# run release_1_0_1 the router took two of those nets 25 um south of the
+# egress and back (132 and 137 um of wire for a 32 um wide group), and the
+# cluster buffers' inputs read 95 to 104 ps at SS against the clock-path limit
+# of 79 ps (doc/constraints.rst). A net of the tree that drives more than 8
+# buffers and no register is split: its loads, in order of x, go in groups of
+# four behind a BUFx12 at each group's centre, so that each net spans a
+# quarter of the group, and a detour on one costs a quarter of the load.
+set split_nets 0
+set split_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  set loads {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    } else {
+      incr registers
+    }
+  }
+  if {$driver eq "NULL" || ![string match clkbuf_* [$driver getName]] || $registers || [llength $loads] <= 8} continue
+  set placed {}
+  foreach iterm $loads {
+    lappend placed [list [lindex [centre $iterm] 0] [lindex [centre $iterm] 1] $iterm]
+  }
+  set placed [lsort -real -index 0 $placed]
+  for {set first 0} {$first < [llength $placed]} {incr first 4} {
+    set group [lrange $placed $first [expr {$first + 3}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+    set pins [lmap entry $group {
+      set iterm [lindex $entry 2]
+      get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }]
+    incr split_buffers
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [$net getName] -load_pins $pins -location [list $x $y] \
+      -buffer_name clock_split_$split_buffers -net_name clock_split_net_$split_buffers
+  }
+  # The new nets are clock nets with the split net's routing rule.
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set output [[[$iterm getInst] findITerm Y] getNet]
+    if {[string match clock_split_net_* [$output getName]]} {
+      $output setSigType CLOCK
+      $output setNonDefaultRule [$net getNonDefaultRule]
+    }
+  }
+  incr split_nets
+}
+utl::info FLW 416 "$split_nets leaf-tree nets split behind $split_buffers buffers"
 
 # gate branch buffers beside their gates
 # The clock stage moves each egress's clock gate towards the middle of its

@@ -13,3 +13,7 @@ set ::env(SLEW_MARGIN) 30
 # the resistance of M2 and M3 a micron, the trees being built with M5's
 # values. The router keeps nets with registers on them on the signal layers.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+
+# The repair after global routing times hold against the tiles' earliest
+# arrivals.
+source [file join [file dirname [info script]] tile_min_views.tcl]
