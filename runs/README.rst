@@ -485,3 +485,39 @@ Overflow and DRC counts come from routing and are blank before it.
      - 0
      - 0
      - 3,288
+   * - clock slew check on ``release_1_0_1``
+     - both
+     - ``make clock-slew-check`` on the databases and extraction of run ``release_1_0_1`` (runs/clock_tree.rst): the tile passes (42.8 ps), the top fails on 22 pins at SS, worst ``clock_trunk_0_buffer/A`` at 158.6 ps against 79 ps
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``top_tree_trial``
+     - top
+     - the top of commit 45a0f22 against the tile views of ``release_1_0_1``, to detailed routing without the ECO (runs/clock_tree.rst): repeated trunk and split leaf nets; every clock-network pin within 79 ps, worst 74.3 ps at SS at the root's load; setup +64.1 ps after the tree and +22.8 ps after global routing
+     - +22.8
+     -
+     - +20.0
+     - 0
+     - 0
+     -
+   * - ``release_1_1``
+     - tile
+     - ``make signoff`` from a clean checkout of commit 45a0f22 (runs/release_1_1.rst): the ECO repaired the 31 signal pins over 288 ps; worst signal slew 268.4 ps at SS; SIGNOFF OPEN on mutants only; ``--release`` fails on mutants
+     - +33.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 2,343
+   * - ``release_1_1``
+     - top
+     - the same run: SIGNOFF OPEN on ``levels`` only; worst signal slew 290.9 ps at SS; the clock slew check fails on one pin, ``clock_split_2518976/A`` at 80.0 ps against 79 ps at SS; not released
+     - +25.4
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 3,312

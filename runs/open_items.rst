@@ -27,10 +27,11 @@ Everything else in the top's whole run is recorded in runs/release_1_0_1.rst.
 Known weaknesses without a row
 ------------------------------
 
-* The top's flow and both sign-offs read only each tile view's latest clock-to-output (``pxd_tile_NAME.lib``), so their hold checks at tile outputs are optimistic by the difference to the earliest, up to 9.3 ps at FF and 18.9 ps at SS (runs/view_check.rst). Flat timing, which reads the tile's netlist, covers those paths.
-* The tile's ECO does not hold nets with a non-default rule during its detailed routing, as the top's does, so a tile repair would route the tile's tree nets again (runs/top_eco_incremental.rst). The tile has had nothing to repair since run ``tile_eco``.
+* Hold at the tiles' outputs. Since commit 45a0f22 (run ``release_1_1``) the top's flow reads each tile view's earliest-arrival twin (``pxd_tile_NAME_min.lib``) as the minimum of its corner wherever it times hold: after the tree, after global routing and in the ECO (flow/pxd_top/tile_min_views.tcl). Its hold repair at the tile outputs is therefore exact to the views' own accuracy, within 0.15 ps of the tile's timing (runs/view_check.rst). Both whole sign-offs still read only each tile view's latest arrival, as the ``signoff`` command's [[macro]] takes one Liberty file a corner, so the top's sign-off hold figures at tile outputs stay optimistic by the difference to the earliest, up to 9.3 ps at FF and 18.9 ps at SS (runs/view_check.rst). Flat timing, which reads the tile's netlist and extraction, times those paths exactly, and it is a step of ``make signoff``.
 * The top ECO's retry after DRT-1231 (a pin without an access point) has never run.
 * ``scan_enable`` enters over tile 7's pin, where the loop for ports that meet a tile pin puts it, not beside the clock; flow/pxd_top/pins.tcl says so, and no check holds its position.
 * The tile bench's idle bound is held at its limit only for the lower bound (doc/verification.rst).
-* Sign-off holds the top's register clock pins to 60 ps at TT (35.5 ps in run ``release_1_0_1``), but the pins inside its tree only to the 320 ps signal limit. A read-only census of every clock-tree pin on sign-off's database and extraction of run ``release_1_0_1`` found 26 buffer inputs over 60 ps at TT: the two trunk buffers (148.6 and 134.7 ps, each driven across the spine's half) and the level-4 buffers below clock gates 5 and 10 (64 to 99 ps). Release 1.0's layout had only the two trunk buffers over 60 ps (180.4 and 129.2 ps). The census script is not part of the project, and nothing holds these figures.
+* Clock-tree slew. Every clock-network pin of both levels is held to 79 ps at every corner (doc/constraints.rst, Transition limits) and ``make clock-slew-check`` checks it. In run ``release_1_1`` it fails at the top on one pin, ``clock_split_2518976/A`` at 80.0 ps at SS (74.4 ps at TT): the gated root net under the data gate of egress 1 (clock gate 10) is routed 28 um south and back, 142.7 um of wire for a 32 um group, as the same net was in release 1.0.1 (runs/clock_tree.rst). That run is therefore not released. Not yet tried: routing that net without the tree builder's non-default rule or with a layer range that keeps it on M6, a stronger root buffer, and a look at the M4 congestion above egress 1, which the detour suggests. The trunk's root loads read 60.5 ps at SS in that run and 74.3 ps in the trial (runs/clock_tree.rst), so the trunk's margin varies with the route as well.
+* ``signoff``'s max_slew item in run ``release_1_1`` listed only ``place17877/A`` against 320 ps and did not report ``clock_split_2518976/A`` against the SDC's 79 ps clock-path limit, which its effective SDC carries; why was not looked into, and the project's own check is what holds the limit.
+* The top's sign-off hold in run ``release_1_1`` is +1.4 ps (``func`` at FF), from +13.9 ps in release 1.0.1; the flow now repairs hold against the tiles' earliest arrivals, with a 5 ps margin in its ECO.
 * flow/common/timing_view.tcl and scripts/view_figures.tcl each read an output's load limit from the same report in the same way, so that part of the view check is not independent of the view it checks.

@@ -1,0 +1,694 @@
+Clock trees held to the clock-path limit
+========================================
+
+Both levels' SDCs now hold every pin of the clock network to 79 ps at every corner (doc/constraints.rst, Transition limits), and ``make clock-slew-check`` reads every such pin on each level's final netlist with sign-off's extraction, at SS, TT and FF in ``func`` and ``shift``.
+This record gives the census before the change (run ``release_1_0_1``), on a trial layout of the top with the new tree (run ``top_tree_trial``), and in release 1.1 (run ``release_1_1``, runs/release_1_1.rst), and what each change bought.
+``func`` and ``shift`` read the same slews at every pin in all three runs, since ``scan_enable`` opens the clock gates but changes no clock edge.
+
+Before: run ``release_1_0_1``
+-----------------------------
+
+``make clock-slew-check`` was run on that run's databases and extraction (rebuilt by its ``make signoff`` from commit eb4fd5a), with the limit of commit 86349a6.
+The tile passes: its worst clock-network pin is ``clkbuf_0_clk/A`` at 42.8 ps (SS).
+The top fails, 116 pin checks over the limit (22 pins at SS, 18 at TT and FF, in both modes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (pins)
+     - SS
+     - TT
+     - FF
+   * - ``clk`` port (1)
+     - 25.7
+     - 17.8
+     - 13.8
+   * - buffer inputs (630)
+     - 158.6 ``clock_trunk_0_buffer/A``
+     - 148.6
+     - 144.6
+   * - buffer outputs (630)
+     - 65.7 ``clock_trunk_buffer/Y``
+     - 38.7
+     - 26.7
+   * - clock gate inputs (12)
+     - 11.9
+     - 8.4
+     - 6.7
+   * - clock gate outputs (12)
+     - 20.8
+     - 14.2
+     - 11.1
+   * - register clock pins (1,878)
+     - 42.6 ``g_core[4].u_egress/send_late[0]$_SDFF_PN0_/CLK``
+     - 35.5
+     - 32.8
+   * - tile clock pins (8)
+     - 33.8 ``u_tile_2/clk``
+     - 23.0
+     - 17.5
+
+The pins over the limit were the two inputs at the ends of the trunk's root net (``clock_trunk_0_buffer/A`` 158.6 ps and ``clock_trunk_1_buffer/A`` 145.4 ps at SS), which the root drove across 124 um to each side on 290 um of wire, and the sixteen cluster buffers below each of the data gates of egresses 6 and 1 (clock gates 5 and 10, 76 to 104 ps at SS).
+Each of those two gated trees had one buffer driving all sixteen cluster buffers, a 32 um wide group, and the router took both nets 25 um south of the egress and back (132 and 137 um of wire, against 52 to 71 um for the same net under the other egresses), read from the final DEF.
+The edges are set by wire: the trunk's input reads 158.6, 148.6 and 144.6 ps at SS, TT and FF, where a cell-limited edge would change by the corner ratio of 1.3 to 1.5.
+
+Changes
+-------
+
+* Trunk (flow/pxd_top/clock_tree.tcl): a node more than 45 um from its parent is reached through repeaters spaced evenly on the way. The root now drives 41 um to each side, two repeaters a side lead to the first level, one repeater to each second-level node, and the third level's nets are as before (31 um). Every column is reached through the same seven ``BUFx12f`` and the same wire, where it was four.
+* Wide leaf-tree nets (flow/pxd_top/post_cts.tcl): a net of the tree builder's that drives more than eight buffers and no register is split into groups of four in order of x, each behind a ``BUFx12`` at its centre, with the split net's routing rule. In the trial this split the eight egress data gates' nets behind 32 buffers (FLW-0416).
+* The tile's tree was already within the limit and is unchanged.
+
+Trial: run ``top_tree_trial``
+-----------------------------
+
+The top alone was laid out with commit 45a0f22's top flow against the tile views of run ``release_1_0_1``, from synthesis to detailed routing at 8 threads (the ECO was not run), and extracted with the flow's rules, which sign-off's extraction equals (doc/constraints.rst, Signal slew margin); ``scripts/clock_slew.tcl`` and ``scripts/clock_tree_report.tcl`` were run on that netlist and extraction.
+
+* After the tree the balancing added 197 chain buffers in two passes (204 in release 1.0.1), and the tiles' mean at SS rose from 434.1 to 458.7 ps; setup after the tree +64.1 ps, after global routing +22.8 ps (+7.9 ps in release 1.0.1), hold +20.0 ps at the flow's margin on both, with the tiles' earliest-arrival views read for the minimum (FLW-0442). Global routing had no overflow after its fifth extra iteration, as before; detailed routing ended with 0 violations.
+* Clock slew check: PASS at the top. The worst pin is ``clock_trunk_1_repeat_1_buffer/A``, the load at the end of the root's net, at 74.3 ps (SS), 67.4 ps (TT) and 64.9 ps (FF), and its twin on the other side reads 72.0 ps at SS; every other pin of the tree is at or below 52.4 ps at SS. The buffer inputs below gates 5 and 10 read at most 21.2 ps at SS, from 104.1. Register clock pins 43.2 ps (SS) and 35.5 ps (TT), tile clock pins 33.8 ps (SS).
+* The trunk's nets are now routed mostly on M4 (the root's 124 um of wire: 83 um on M4, 40 um on M5), where the release 1.0.1 trunk ran its long spans on M6; M4 has the higher resistance, so the two root loads keep the least margin, 4.7 ps.
+* Insertion delay rose with the three repeaters on every path and the trunk's move to M4: at TT the tile clock pins by 37.7 to 56.5 ps (to 235.6 to 258.8 ps) and the spine groups' means by 14.6 to 60.7 ps (the least for gate 5, whose registers no longer arrive late); the spread of all register arrivals, tile registers included, fell from 48.4 to 31.3 ps at TT (61.4 to 45.0 ps at SS, 40.5 to 26.2 ps at FF), mostly because the registers of gates 5 and 10 no longer arrive late. The clock network's power at TT, at the clock's own activity, rose from 3.19 to 3.40 mW (top cells only).
+
+Release 1.1: run ``release_1_1``
+--------------------------------
+
+``make clock-slew-check`` in run ``release_1_1`` (commit 45a0f22, the tile built again with its ECO and the top laid out against its views) fails at the top on one pin, and passes at the tile:
+
+.. code-block:: text
+
+   FAIL func SS: clock_split_2518976/A (BUFx12_ASAP7_75t_L, buffer_input) 80.0 ps over 79 ps
+   FAIL shift SS: clock_split_2518976/A (BUFx12_ASAP7_75t_L, buffer_input) 80.0 ps over 79 ps
+   clock slew check pxd_tile: PASS      worst clkbuf_0_clk/A 42.7 ps (SS)
+   clock slew check pxd_top: FAIL (2 failures)
+
+.. list-table:: Top, worst pin of each class (ps)
+   :header-rows: 1
+
+   * - Class (pins)
+     - SS
+     - TT
+     - FF
+   * - ``clk`` port (1)
+     - 25.4
+     - 17.6
+     - 13.6
+   * - buffer inputs (667)
+     - 80.0 ``clock_split_2518976/A``
+     - 74.4
+     - 72.7
+   * - buffer outputs (667)
+     - 38.2 ``clock_trunk_buffer/Y``
+     - 26.1
+     - 18.9
+   * - clock gate inputs (12)
+     - 11.8
+     - 8.2
+     - 6.5
+   * - clock gate outputs (12)
+     - 21.2
+     - 14.5
+     - 11.3
+   * - register clock pins (1,878)
+     - 25.9 ``g_core[0].u_egress/send[7]$_SDFF_PP0_/CLK``
+     - 20.9
+     - 19.3
+   * - tile clock pins (8)
+     - 34.0 ``u_tile_6/clk``
+     - 23.2
+     - 17.6
+
+* The trunk bought what it was for: its worst input is ``clock_trunk_0_repeat_1_buffer/A`` at 60.5 ps (SS), from 158.6 ps, and no trunk pin is within 18 ps of the limit. The root's net is 124.2 um of wire, routed mostly on M4 as in the trial.
+* The split did not hold for gate 10 (``g_core[1].u_egress/u_data_gate``). Its root buffer now drives four split buffers within a 32 um group, and the router took that net, which carries the tree builder's non-default rule, 28 um south to y = 106 um and back on M4 and M5, 142.7 um of wire; the same net under the other egresses is 23 to 47 um. The split buffer at the far end, ``clock_split_2518976/A``, reads 80.0 ps at SS, 74.4 at TT and 72.7 at FF; every other pin of the tree is at or below 60.5 ps at SS. In release 1.0.1 the same egress's net took the same detour (137 um), so the cause lies with that net's route from the gate, not with the number of its loads: the router finds no room for the rule's wider spacing on M4 above egress 1 and goes round. This was not seen in the trial, where gate 10's net was routed without the detour.
+* The register clock pins fell from 42.6 to 25.9 ps at SS (35.5 to 20.9 ps at TT), and the tile pins are unchanged (34.0 ps at SS).
+* Insertion delay at TT: tile clock pins 236.6 to 264.2 ps (from 191.8 to 210.2), and the spread of all register arrivals is 56.9 ps at TT (48.4 in release 1.0.1, 31.3 in the trial), with the registers of gate 10 the latest group; sign-off's clock skew is 56.9 ps and its port skew 36.5 ps against the 50 ps limit (26.2 ps in release 1.0.1). The clock network's power at TT is 3.38 mW (3.19 in release 1.0.1), and sign-off's clock power 3.32 mW.
+
+What remains (runs/open_items.rst): gate 10's gated root net needs a route without the detour, or a driver and wire that meet the limit with it; the trunk's root loads keep 18.5 ps of margin.
+
+Insertion delays, arrivals and clock power
+------------------------------------------
+
+Made by ``scripts/clock_tree_table.py`` from the reports of ``scripts/clock_tree_report.tcl`` (written by ``make clock-slew-check``) of each run, on the final netlist and sign-off's extraction (the trial: its routed netlist and the flow's extraction), in ``func``.
+Arrivals are in ps from the clock's source edge, at the rising edge; a tile's registers follow its pin by the mean of its view's shortest and longest clock-tree path (215.6 ps at SS, 161.7 ps at TT and 131.0 ps at FF in release 1.0.1's views).
+The clock network's power is that of the top's own cells at the clock's activity (``report_power``'s Clock group), the tiles' trees not included.
+
+SS
+~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Pin or group
+     - ``release_1_0_1``
+     - ``top_tree_trial``
+     - ``release_1_1``
+   * - tile pin
+     - u_tile_0/clk
+     - 250.6
+     - 305.3
+     - 307.4
+   * - tile pin
+     - u_tile_1/clk
+     - 266.3
+     - 318.3
+     - 324.0
+   * - tile pin
+     - u_tile_2/clk
+     - 269.9
+     - 326.0
+     - 340.3
+   * - tile pin
+     - u_tile_3/clk
+     - 267.5
+     - 333.8
+     - 338.3
+   * - tile pin
+     - u_tile_4/clk
+     - 256.7
+     - 324.9
+     - 330.0
+   * - tile pin
+     - u_tile_5/clk
+     - 262.2
+     - 334.3
+     - 334.7
+   * - tile pin
+     - u_tile_6/clk
+     - 268.4
+     - 328.5
+     - 327.3
+   * - tile pin
+     - u_tile_7/clk
+     - 247.5
+     - 311.0
+     - 306.8
+   * - group mean
+     - clock_column_0
+     - 494.9
+     - 529.5
+     - 550.7
+   * - group mean
+     - clock_column_1
+     - 513.1
+     - 564.7
+     - 565.8
+   * - group mean
+     - clock_column_2
+     - 490.3
+     - 545.8
+     - 563.7
+   * - group mean
+     - clock_column_3
+     - 505.9
+     - 551.4
+     - 576.7
+   * - group mean
+     - clock_column_4
+     - 484.7
+     - 553.3
+     - 571.8
+   * - group mean
+     - clock_column_5
+     - 486.8
+     - 559.7
+     - 556.7
+   * - group mean
+     - clock_column_6
+     - 487.6
+     - 552.8
+     - 551.2
+   * - group mean
+     - clock_column_7
+     - 491.3
+     - 555.1
+     - 545.6
+   * - group mean
+     - clock_gate_0
+     - 492.9
+     - 559.8
+     - 568.9
+   * - group mean
+     - clock_gate_1
+     - 495.0
+     - 561.5
+     - 563.2
+   * - group mean
+     - clock_gate_2
+     - 499.6
+     - 556.0
+     - 569.3
+   * - group mean
+     - clock_gate_3
+     - 500.8
+     - 562.5
+     - 554.9
+   * - group mean
+     - clock_gate_4
+     - 492.6
+     - 547.7
+     - 544.5
+   * - group mean
+     - clock_gate_5
+     - 520.4
+     - 546.9
+     - 539.5
+   * - group mean
+     - clock_gate_6
+     - 490.7
+     - 550.3
+     - 551.4
+   * - group mean
+     - clock_gate_7
+     - 484.9
+     - 563.7
+     - 567.7
+   * - group mean
+     - clock_gate_8
+     - 489.5
+     - 555.3
+     - 564.3
+   * - group mean
+     - clock_gate_9
+     - 490.9
+     - 551.3
+     - 558.7
+   * - group mean
+     - clock_gate_10
+     - 506.8
+     - 553.4
+     - 581.9
+   * - group mean
+     - clock_gate_11
+     - 480.6
+     - 545.4
+     - 544.1
+   * - group mean
+     - clock_single_0
+     - 490.8
+     - 547.7
+     - 561.4
+   * - group mean
+     - clock_single_1
+     - 483.3
+     - 555.2
+     - 556.5
+   * - group mean
+     - clock_spine_3
+     - 496.2
+     - 549.8
+     - 554.1
+   * - group mean
+     - clock_spine_4
+     - 496.6
+     - 557.2
+     - 565.6
+   * - spread
+     - all registers, tiles' included
+     - 61.4
+     - 45.0
+     - 74.9
+   * - spread
+     - top registers
+     - 47.3
+     - 38.1
+     - 60.3
+   * - power
+     - clock network (mW)
+     - 2.60
+     - 2.77
+     - 2.75
+
+TT
+~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Pin or group
+     - ``release_1_0_1``
+     - ``top_tree_trial``
+     - ``release_1_1``
+   * - tile pin
+     - u_tile_0/clk
+     - 195.2
+     - 235.6
+     - 237.2
+   * - tile pin
+     - u_tile_1/clk
+     - 208.1
+     - 245.8
+     - 251.0
+   * - tile pin
+     - u_tile_2/clk
+     - 210.2
+     - 251.5
+     - 264.2
+   * - tile pin
+     - u_tile_3/clk
+     - 208.3
+     - 258.8
+     - 262.7
+   * - tile pin
+     - u_tile_4/clk
+     - 200.3
+     - 252.8
+     - 255.5
+   * - tile pin
+     - u_tile_5/clk
+     - 202.2
+     - 258.7
+     - 258.5
+   * - tile pin
+     - u_tile_6/clk
+     - 208.9
+     - 253.8
+     - 253.4
+   * - tile pin
+     - u_tile_7/clk
+     - 191.8
+     - 240.2
+     - 236.6
+   * - group mean
+     - clock_column_0
+     - 374.2
+     - 399.8
+     - 414.9
+   * - group mean
+     - clock_column_1
+     - 388.5
+     - 425.8
+     - 427.8
+   * - group mean
+     - clock_column_2
+     - 371.8
+     - 412.4
+     - 427.1
+   * - group mean
+     - clock_column_3
+     - 381.6
+     - 417.1
+     - 436.6
+   * - group mean
+     - clock_column_4
+     - 367.3
+     - 419.9
+     - 432.0
+   * - group mean
+     - clock_column_5
+     - 366.2
+     - 423.3
+     - 420.7
+   * - group mean
+     - clock_column_6
+     - 369.1
+     - 419.5
+     - 417.0
+   * - group mean
+     - clock_column_7
+     - 369.7
+     - 418.1
+     - 410.9
+   * - group mean
+     - clock_gate_0
+     - 372.3
+     - 423.2
+     - 430.4
+   * - group mean
+     - clock_gate_1
+     - 374.2
+     - 425.0
+     - 426.6
+   * - group mean
+     - clock_gate_2
+     - 377.3
+     - 418.7
+     - 430.7
+   * - group mean
+     - clock_gate_3
+     - 378.0
+     - 424.9
+     - 419.2
+   * - group mean
+     - clock_gate_4
+     - 370.5
+     - 412.9
+     - 410.1
+   * - group mean
+     - clock_gate_5
+     - 398.3
+     - 412.9
+     - 406.5
+   * - group mean
+     - clock_gate_6
+     - 368.3
+     - 415.9
+     - 416.1
+   * - group mean
+     - clock_gate_7
+     - 365.9
+     - 426.6
+     - 428.8
+   * - group mean
+     - clock_gate_8
+     - 369.9
+     - 420.0
+     - 427.6
+   * - group mean
+     - clock_gate_9
+     - 370.6
+     - 415.7
+     - 422.7
+   * - group mean
+     - clock_gate_10
+     - 384.4
+     - 416.9
+     - 440.7
+   * - group mean
+     - clock_gate_11
+     - 363.5
+     - 411.2
+     - 410.2
+   * - group mean
+     - clock_single_0
+     - 370.4
+     - 412.2
+     - 424.4
+   * - group mean
+     - clock_single_1
+     - 362.4
+     - 419.0
+     - 419.7
+   * - group mean
+     - clock_spine_3
+     - 375.0
+     - 417.4
+     - 421.1
+   * - group mean
+     - clock_spine_4
+     - 375.2
+     - 423.1
+     - 428.0
+   * - spread
+     - all registers, tiles' included
+     - 48.4
+     - 31.3
+     - 56.9
+   * - spread
+     - top registers
+     - 41.9
+     - 30.5
+     - 50.9
+   * - power
+     - clock network (mW)
+     - 3.19
+     - 3.40
+     - 3.38
+
+FF
+~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Pin or group
+     - ``release_1_0_1``
+     - ``top_tree_trial``
+     - ``release_1_1``
+   * - tile pin
+     - u_tile_0/clk
+     - 164.2
+     - 196.2
+     - 197.4
+   * - tile pin
+     - u_tile_1/clk
+     - 175.4
+     - 204.8
+     - 209.4
+   * - tile pin
+     - u_tile_2/clk
+     - 176.4
+     - 209.1
+     - 220.9
+   * - tile pin
+     - u_tile_3/clk
+     - 174.8
+     - 216.1
+     - 219.6
+   * - tile pin
+     - u_tile_4/clk
+     - 168.2
+     - 211.5
+     - 213.2
+   * - tile pin
+     - u_tile_5/clk
+     - 168.6
+     - 215.6
+     - 215.3
+   * - tile pin
+     - u_tile_6/clk
+     - 175.2
+     - 211.5
+     - 211.4
+   * - tile pin
+     - u_tile_7/clk
+     - 160.6
+     - 200.1
+     - 197.0
+   * - group mean
+     - clock_column_0
+     - 304.3
+     - 324.7
+     - 336.1
+   * - group mean
+     - clock_column_1
+     - 315.9
+     - 345.0
+     - 347.4
+   * - group mean
+     - clock_column_2
+     - 303.0
+     - 335.1
+     - 347.6
+   * - group mean
+     - clock_column_3
+     - 309.4
+     - 339.2
+     - 355.2
+   * - group mean
+     - clock_column_4
+     - 299.3
+     - 342.6
+     - 350.7
+   * - group mean
+     - clock_column_5
+     - 296.5
+     - 343.9
+     - 341.8
+   * - group mean
+     - clock_column_6
+     - 300.4
+     - 341.9
+     - 339.0
+   * - group mean
+     - clock_column_7
+     - 299.2
+     - 338.6
+     - 332.9
+   * - group mean
+     - clock_gate_0
+     - 302.6
+     - 344.3
+     - 350.1
+   * - group mean
+     - clock_gate_1
+     - 304.3
+     - 346.0
+     - 347.5
+   * - group mean
+     - clock_gate_2
+     - 306.5
+     - 339.4
+     - 350.5
+   * - group mean
+     - clock_gate_3
+     - 306.9
+     - 345.1
+     - 340.8
+   * - group mean
+     - clock_gate_4
+     - 300.3
+     - 335.2
+     - 332.8
+   * - group mean
+     - clock_gate_5
+     - 328.6
+     - 335.9
+     - 330.3
+   * - group mean
+     - clock_gate_6
+     - 298.3
+     - 338.3
+     - 338.2
+   * - group mean
+     - clock_gate_7
+     - 297.3
+     - 347.1
+     - 348.5
+   * - group mean
+     - clock_gate_8
+     - 301.3
+     - 342.3
+     - 348.9
+   * - group mean
+     - clock_gate_9
+     - 301.3
+     - 337.7
+     - 344.2
+   * - group mean
+     - clock_gate_10
+     - 314.4
+     - 338.0
+     - 359.4
+   * - group mean
+     - clock_gate_11
+     - 296.2
+     - 333.8
+     - 332.9
+   * - group mean
+     - clock_single_0
+     - 300.0
+     - 333.1
+     - 344.4
+   * - group mean
+     - clock_single_1
+     - 292.2
+     - 339.4
+     - 339.9
+   * - group mean
+     - clock_spine_3
+     - 305.1
+     - 340.9
+     - 344.1
+   * - group mean
+     - clock_spine_4
+     - 304.9
+     - 345.1
+     - 348.4
+   * - spread
+     - all registers, tiles' included
+     - 40.5
+     - 26.2
+     - 45.1
+   * - spread
+     - top registers
+     - 39.9
+     - 26.2
+     - 44.9
+   * - power
+     - clock network (mW)
+     - 4.33
+     - 4.57
+     - 4.55
+

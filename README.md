@@ -7,6 +7,8 @@ The block is implemented in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as one hardened
 
 **Status: release 1.0.1, not signed off.** Run `release_1_0_1`, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit eb4fd5a with an empty build folder (runs/release_1_0_1.rst), built both levels from RTL to GDS and ran both whole sign-offs, every own check, the check of the timing views and the hand-off; every own check passed. The top's whole sign-off says OPEN on one row, `levels`, which waits for the tile. The tile's says OPEN on one row, its mutants: 23 of 30 caught against a bar of 26, with the seven survivors unobservable at the ports because of three facts of the tag buffer that `make proofs` proves on the RTL (runs/open_items.rst). `signoff run --release` fails at both levels on those two rows. Every other target below is met. The RTL has been frozen since commit 949be41 (doc/plan.rst).
 
+**Release 1.1 candidate, not released.** Run `release_1_1`, `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 45a0f22 with an empty build folder (runs/release_1_1.rst), is the first with every pin of both clock trees held to a clock-path limit of 79 ps at every corner and checked by `make clock-slew-check` (doc/constraints.rst, Transition limits). Release 1.0.1 fails that check at the top, with the trunk's first inputs at 158.6 ps at SS; the candidate's repeated trunk reads 60.5 ps there, but one pin under the data gate of egress 1 reads 80.0 ps at SS, where the router takes that gate's root net 28 um out of its way (runs/clock_tree.rst). The candidate therefore stays unreleased, and the table below keeps release 1.0.1's figures. Its other results: no signal pin above 290.9 ps at SS, setup +25.4 ps, hold +1.4 ps at the top and +33.1 ps, +8.0 ps at the tile; both whole sign-offs OPEN on the same two rows.
+
 Release 1.0.1 corrects the timing views of release 1.0 (run `release_1_0`, commit 5b3dd5b, runs/release_1_0.rst), whose top fast view gave a clock-tree path with its minimum above its maximum: the views now carry the tiles' own clock trees, clock-to-output tables timed on the netlist, an earliest-arrival twin for each corner and load and slew limits on every pin, and `make view-check` compares them with each level's own timing (runs/view_check.rst). The tile is unchanged; the top was laid out again from the same RTL and scripts against the corrected tile views.
 
 ![Top level of run release_1_0_1: eight tiles along the south edge, the 48 um spine above them with the beat buses on M4, the egresses along the north edge](runs/layout_top_release_1_0_1.png)
@@ -24,7 +26,7 @@ Every figure is from run `release_1_0_1` and sign-off's extraction unless anothe
 | Flat timing across both levels | both netlists and parasitics, `func` and `shift`, SS and FF | all four pass; `func` at SS +35.0 ps whole, +69.7 ps across the tile boundary, +35.8 ps inside the tiles; hold +5.7 ps worst (inside `u_tile_4`, `func` at FF), +9.4 ps across the boundary (scripts/flat_timing.tcl) |
 | Modes | `func` 1.0 ns, `shift` 10 ns, full scan, clock gating | both modes timed at both levels; scan shift through all 36 chains of the final top with its eight tiles, 32,838 bits (scripts/scan_shift.py) |
 | Signal slew | at most 320 ps | no pin over; worst 316.8 ps at SS, 300.9 ps at TT, 293.1 ps at FF |
-| Clock slew | at most 60 ps at TT | worst register clock pin 35.5 ps at TT (42.6 ps at SS, 32.8 ps at FF) and worst tile clock pin 23.0 ps at TT (`u_tile_2/clk`) at the top, in both modes; the tile passes; buffer inputs inside the top's tree reach 148.6 ps at TT and are held only to the 320 ps signal limit (runs/open_items.rst) |
+| Clock slew | at most 60 ps at TT | worst register clock pin 35.5 ps at TT (42.6 ps at SS, 32.8 ps at FF) and worst tile clock pin 23.0 ps at TT (`u_tile_2/clk`) at the top, in both modes; the tile passes; buffer inputs inside the top's tree reach 148.6 ps at TT (158.6 ps at SS); since commit 45a0f22 every clock-network pin is held to 79 ps at every corner, which release 1.0.1 fails and the release 1.1 candidate fails on one pin (runs/clock_tree.rst) |
 | Port budgets | 450 ps in on `depth_*`, 500 ps on credits, 550 ps out on `warp_*` | constraints/pxd_top.func.sdc; `sdc`, `constrained` and port skew (26.2 ps) pass |
 | SLVT share | at most 35% of cells | tile 11.2%, top 22.4% (scripts/check_vt_share.tcl) |
 | Tile utilization and outline | 52%, portrait near 1:1.6, fixed at RTL freeze | 51.5% after placement (scripts/check_floorplan.tcl); core 51.678 x 82.62 um, 1.599; die 4,548.2 um2 within the frozen 4,548.3 |
@@ -47,7 +49,7 @@ Every figure is from run `release_1_0_1` and sign-off's extraction unless anothe
 | `constraints/` | SDC by level and mode |
 | `flow/` | OpenROAD-flow-scripts configurations and Tcl hooks for both levels |
 | `designs/`, `signoff/` | design descriptions, sign-off configurations, locked limits and the pending list |
-| `scripts/` | the project's own checks (floorplans, scan shift, landing checks, IR budget, slew census) and the hand-off's tables, maps and pictures |
+| `scripts/` | the project's own checks (floorplans, scan shift, landing checks, IR budget, slew census, clock-tree slew) and the hand-off's tables, maps and pictures |
 | `doc/` | specification (`plan.rst`, `interface.rst`, `constraints.rst`), review table, verification plan, protocol models, integration notes (`integration.rst`) |
 | `runs/` | the runs table, a record of each run that decided something, the layout pictures and IR maps |
 
@@ -59,11 +61,12 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 
 | Command | What it does |
 | --- | --- |
-| `make test` | the landing checks: lock, design and bench at both levels, mutants at both levels, the tile flow through placement with its floorplan and CI gates, early sign-off of both levels' constraints, the tile's proofs, the view check's own cases; ends with `N passed, N failed` |
+| `make test` | the landing checks: lock, design and bench at both levels, mutants at both levels, the tile flow through placement with its floorplan and CI gates, early sign-off of both levels' constraints, the tile's proofs, the view check's and the clock slew check's own cases; ends with `N passed, N failed` |
 | `make tile-place`, `make top-place` | a level through placement (the top needs `make tile-abstract` first) |
 | `make model` | the protocol models (outside the landing checks) |
 | `make proofs` | SBY proof of the tile's tag-buffer bounds on its RTL (`make -j2 proofs` for two at a time, as the landing checks run it); `make proofs-bad-bound` shows the live-entry bound failing at 13 |
 | `make signoff` | both levels to GDS, the whole sign-off of each, the own checks and the hand-off views (scripts/full_signoff.sh); passes only on SIGNOFF PASS at both levels; `SIGNOFF_ARGS=--record` writes the figures to runs/signoff.csv |
+| `make clock-slew-check` | every clock-network pin of both levels against the SDC's clock-path limit at SS, TT and FF in `func` and `shift`, on the final netlists with sign-off's extraction, and the top's insertion delays and clock power (scripts/clock_slew_check.sh); `make clock-slew-tests` runs its own cases |
 | `make view-check` | each level's timing views against its final netlist with sign-off's extraction at SS, TT and FF (scripts/view_figures.tcl, scripts/view_check.py); `make view-check-tests` runs its own cases |
 | `make handoff` | GDS, LEF, Liberty and SPEF for each corner, netlist and SDC for each mode of both levels, the view check's reports, the virus IR maps, the IR budget and the per-tile virus power, in build/handoff with a MANIFEST (47 files in run `release_1_0_1`); doc/integration.rst lists each file |
 
@@ -76,4 +79,4 @@ The project needs the installed `signoff` command, which is its sign-off, togeth
 ## Open items
 
 signoff/pending lists what does not pass, each row with its figure: the tile's mutants and, through them, the top's `levels`.
-runs/open_items.rst gives the account behind each row and the known weaknesses that carry no row, and runs/closure.rst the way each class of violation went from run `full_signoff_margin` to `release_1_0`, and runs/release_1_0_1.rst what changed in release 1.0.1.
+runs/open_items.rst gives the account behind each row and the known weaknesses that carry no row, runs/closure.rst the way each class of violation went from run `full_signoff_margin` to `release_1_0`, runs/release_1_0_1.rst what changed in release 1.0.1, and runs/release_1_1.rst and runs/clock_tree.rst the release 1.1 candidate and the clock-path limit that it misses on one pin.
