@@ -1,7 +1,7 @@
 Open items
 ==========
 
-Every check that does not pass stands in signoff/pending with its figure.
+Every sign-off check that does not pass stands in signoff/pending with its figure; an own check of the project's that fails has no row there and is listed below with its figure (the clock-tree slew check of run ``release_1_1``).
 This page gives the longer account behind each row and the weaknesses that are known but carry no row.
 
 Tile mutants (``pxd_tile:mutants:all``)
@@ -34,4 +34,5 @@ Known weaknesses without a row
 * Clock-tree slew. Every clock-network pin of both levels is held to 79 ps at every corner (doc/constraints.rst, Transition limits) and ``make clock-slew-check`` checks it. In run ``release_1_1`` it fails at the top on one pin, ``clock_split_2518976/A`` at 80.0 ps at SS (74.4 ps at TT): the gated root net under the data gate of egress 1 (clock gate 10) is routed 28 um south and back, 142.7 um of wire for a 32 um group, as the same net was in release 1.0.1 (runs/clock_tree.rst). That run is therefore not released. Not yet tried: routing that net without the tree builder's non-default rule or with a layer range that keeps it on M6, a stronger root buffer, and a look at the M4 congestion above egress 1, which the detour suggests. The trunk's root loads read 60.5 ps at SS in that run and 74.3 ps in the trial (runs/clock_tree.rst), so the trunk's margin varies with the route as well.
 * ``signoff``'s max_slew item in run ``release_1_1`` listed only ``place17877/A`` against 320 ps and did not report ``clock_split_2518976/A`` against the SDC's 79 ps clock-path limit, which its effective SDC carries; why was not looked into, and the project's own check is what holds the limit.
 * The top's sign-off hold in run ``release_1_1`` is +1.4 ps (``func`` at FF), from +13.9 ps in release 1.0.1; the flow now repairs hold against the tiles' earliest arrivals, with a 5 ps margin in its ECO.
+* The timing views give ``clk`` the 320 ps ``max_transition`` of every input, though each block is built and checked to the 79 ps clock-path limit inside it; an integrator reading only a view is not told to drive ``clk`` within that.
 * flow/common/timing_view.tcl and scripts/view_figures.tcl each read an output's load limit from the same report in the same way, so that part of the view check is not independent of the view it checks.
