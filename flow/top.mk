@@ -64,7 +64,7 @@ $(eval $(call top_digest,place,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,pins.tc
 $(eval $(call top_digest,cts,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,clock_tree.tcl post_cts.tcl tile_min_views.tcl) $(TILE_LIB_SLOW_MIN) $(TILE_LIB_FAST_MIN)))
 $(eval $(call top_digest,route,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,pre_global_route.tcl post_global_route.tcl tile_min_views.tcl)))
 $(eval $(call top_digest,final,$(TOP_SETTINGS) $(TOP_HOOKS)/final_report.tcl $(TILE_GDS)))
-$(eval $(call top_digest,eco,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,eco_extract.tcl eco.tcl tile_min_views.tcl)))
+$(eval $(call top_digest,eco,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,eco_extract.tcl eco.tcl tile_min_views.tcl) $(TOP_ROOT)/flow/common/signal_slew.tcl))
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
