@@ -134,7 +134,7 @@ Neither whole sign-off reads the clock slew check, which is the project's own; t
 Not checked
 -----------
 
-The landing checks ran from a fresh clone with an empty home folder on commit 45a0f22, the run's commit (17 of 17 passed, with the clock slew check's cases); the landing commit adds records, documents and scripts/clock_tree_table.py, which makes the record's tables and which no check runs.
+The landing checks ran from a fresh clone with an empty home folder on commit 45a0f22, the run's commit (17 of 17 passed, with the clock slew check's cases); the later commits add records, documents and scripts/clock_tree_table.py (which makes the record's tables and which no check runs), and move the ECOs' slew-margin procedure, unchanged, into flow/common/signal_slew.tcl; the landing checks were not run again on them, and a build from them would run both ECOs again, since their inputs' content changed.
 The candidate's hand-off (build/handoff) was written but is not handed over, and doc/integration.rst keeps release 1.0.1's figures.
 ``make clock-slew-check`` was also run by hand on the run's results as soon as the top's sign-off had written its extraction (the same figures, runs/clock_tree.rst).
 Why sign-off's own max_slew item did not report the clock pin against the SDC's clock-path limit was not looked into (runs/open_items.rst).
