@@ -127,8 +127,14 @@ Release bars
            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
    SIGNOFF FAIL pxd_tile (not signed off): 26 passed; failed: mutants; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
 
-The top's ``--release`` run started at 06:22 on 3 cores; by 07:41 every group that had reported passed (``constrained``, ``coverage``, ``sdc``, ``ir``, ``gatesim`` among them) and it was still running its remaining checks when this record was written. Its ``levels`` item reads the tile's ``--release`` report above, which says FAIL.
+.. code-block:: text
 
+   pxd_top, --release, 3 cores, 06:22 to 07:51
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail pxd_tile: build/signoff/pxd_tile_release/report.json says FAIL
+   SIGNOFF FAIL pxd_top (not signed off): 28 passed; failed: levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Both levels fail at release on the two pending rows and on nothing else of sign-off's.
 Neither whole sign-off reads the clock slew check, which is the project's own; the candidate fails it, and that is what keeps it from release, besides the two pending rows.
 
 Not checked
