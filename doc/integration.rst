@@ -4,7 +4,7 @@ Chip integration
 The PXD block (``pxd_top``) is delivered as a hard macro that contains eight instances of the hardened tile ``pxd_tile`` and the spine.
 It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C), and the block is not yet signed off (Open items below).
 ``make handoff`` writes every view named here into build/handoff from the final databases of both levels.
-Figures come from the release run ``release_1_0_1``, a clean-checkout ``make signoff`` of commit eb4fd5a that built both levels, ran both sign-offs and wrote the hand-off.
+Figures come from the run of release 1.1, ``release_1_1_r3``, a clean-checkout ``make signoff`` of commit e3d78a6 that built both levels, ran both sign-offs and every own check and wrote the hand-off (runs/release_1_1.rst).
 
 Outline and origin
 ------------------
@@ -36,7 +36,7 @@ Every signal pin of the top is a rectangle on M5 at the die edge, on an M5 track
 The top's pins are placed by flow/pxd_top/pins.tcl, and their exact positions are in build/handoff/pxd_top/pxd_top.lef.
 A port that meets a tile pin is placed straight across from it, so each depth link lies under its own tile and each ``scan_out`` of a tile above it.
 
-.. list-table:: Pins of ``pxd_top`` (run ``release_1_0_1``)
+.. list-table:: Pins of ``pxd_top`` (run ``release_1_1_r3``)
    :header-rows: 1
 
    * - Ports
@@ -90,7 +90,7 @@ It is a static input timed in the flow only, so its position changes no figure h
 
 The tile's pins are placed by flow/pxd_tile/pins.tcl and derived in doc/constraints.rst (Pins).
 
-.. list-table:: Pins of ``pxd_tile`` (run ``release_1_0_1``)
+.. list-table:: Pins of ``pxd_tile`` (run ``release_1_1_r3``)
    :header-rows: 1
 
    * - Ports
@@ -175,7 +175,7 @@ Clock
 -----
 
 ``clk`` is the only clock, at 1.0 ns in ``func`` and 10 ns in ``shift``.
-The top's tree runs a trunk along the spine from the pin, with one branch to each tile's clock pin and branches to the spine's register groups.
+The top's tree runs a trunk along the spine from the pin, repeated so that no trunk net drives more than 45 um to a node, with one branch to each tile's clock pin and branches to the spine's register groups; every clock net that drives no register is routed on M6 and M7.
 Each tile pin is reached earlier than the top's registers by about the tile's own insertion delay, so that tile and spine registers are clocked together at the tile ports.
 
 .. list-table:: Clock insertion delay, ``func``
@@ -187,31 +187,32 @@ Each tile pin is reached earlier than the top's registers by about the tile's ow
      - FF (ps)
      - Source
    * - mean arrival at the top's own registers
-     - 462.7
-     - 350.3
-     - 285.8
-     - top's sign-off, ``clock_arrival_clk_func_*`` (run ``release_1_0_1``)
+     - 470.4
+     - 349.1
+     - 278.5
+     - top's sign-off, ``clock_arrival_clk_func_*`` (run ``release_1_1_r3``)
    * - arrival at the tile clock pins, earliest and latest rising edge over the eight
-     - 218.5 to 269.9
-     - 169.5 to 210.2
-     - 142.2 to 176.4
-     - ``make top-clock-arrival`` (scripts/tile_clock_arrival.tcl) on the build of run ``release_1_0_1``
+     - 231.3 to 280.0
+     - 173.8 to 209.8
+     - 140.6 to 169.7
+     - ``make top-clock-arrival`` (scripts/tile_clock_arrival.tcl) on the build of run ``release_1_1_r3``
    * - mean arrival at the tile's registers from its clock pin
      - 234.8
      - 173.5
      - 139.0
-     - tile's sign-off (run ``release_1_0_1``)
+     - tile's sign-off (run ``release_1_1_r3``)
    * - clock-tree path of the top's views, earliest to latest register, rising
-     - 411.4 to 484.8
-     - 315.9 to 373.2
-     - 262.4 to 309.8
-     - pin ``clk`` of build/pxd_top/abstract/pxd_top_{slow,typical,fast}.lib (run ``release_1_0_1``)
+     - 424.4 to 487.6
+     - 320.0 to 366.6
+     - 258.2 to 298.0
+     - pin ``clk`` of build/pxd_top/abstract/pxd_top_{slow,typical,fast}.lib (run ``release_1_1_r3``)
 
-The tile pins' early and late figures include the 0.95 and 1.05 derates, and tile 7 is reached first and tile 2 last at every corner.
-The top's skew at its port registers is 26.2 ps at SS against a 50 ps limit (run ``release_1_0_1``).
-Sign-off holds the clock slew to 60 ps at TT at the clock pins of the top's registers only (1,878 pins), where the worst is 35.5 ps (``g_core[4].u_egress/send_late[0]``).
-The eight tile clock pins are not counted in that check, and the worst of them is ``u_tile_2/clk`` with 23.0 ps at TT.
-The buffer inputs inside the tree are held only to the 320 ps signal limit, and the worst of them is ``clock_trunk_0_buffer/A`` with 148.6 ps at TT (runs/open_items.rst).
+The tile pins' early and late figures include the 0.95 and 1.05 derates, and tile 7 is reached first and tile 5 last at every corner.
+The top's skew at its port registers is 14.3 ps at SS against a 50 ps limit (run ``release_1_1_r3``).
+Sign-off holds the clock slew to 60 ps at TT at the clock pins of the top's registers (1,878 pins), where the worst is 21.1 ps (``g_core[0].u_egress/send[7]``).
+Both SDCs hold every pin of the clock network, the ``clk`` port, every buffer's input and output, every clock gate's input and output, every register clock pin and at the top every tile clock pin, to a clock-path limit of 79 ps at every corner (doc/constraints.rst, Transition limits), and ``make clock-slew-check`` checks it on the final netlists with sign-off's extraction.
+In run ``release_1_1_r3`` the worst pin of the top is ``clock_trunk_1_repeat_1_buffer/A`` with 52.5 ps at SS (45.7 ps at TT), the worst tile clock pin ``u_tile_3/clk`` with 33.9 ps at SS (23.0 ps at TT), and the worst pin of the tile ``clkbuf_0_clk/A`` with 42.7 ps at SS, where the tile's own check reads its ``clk`` port at 38.5 ps with the SDC's driving cell (runs/clock_tree.rst, runs/release_1_1.rst).
+The timing views give ``clk`` the 320 ps ``max_transition`` of every input, but both levels were built and checked with their clock inputs within the 79 ps limit, so the chip should drive the top's ``clk`` within it (runs/open_items.rst).
 
 Timing views and port budgets
 -----------------------------
@@ -388,7 +389,7 @@ Scan
 
 Every flip-flop is a scan flop (``SDFH``, which inverts), and every clock gate passes the clock while ``scan_enable`` is high.
 Each chain shifts one bit a cycle from ``scan_in`` to ``scan_out``, timed at 100 MHz in ``shift``, and inverts the data once for every flop.
-The chain order is written by the flow to scan_chains.rpt under each level's reports, and ``make top-scan-check`` shifts a pattern through every chain of the final netlists (32,838 bits, run ``release_1_0_1``).
+The chain order is written by the flow to scan_chains.rpt under each level's reports, and ``make top-scan-check`` shifts a pattern through every chain of the final netlists (32,838 bits, run ``release_1_1_r3``).
 
 .. list-table::
    :header-rows: 1
@@ -435,7 +436,7 @@ Virus power and IR
 The power virus (``test=virus`` of the top testbench) is the block's worst load, and the package's bump plan is sized on it.
 ``make package-power`` (scripts/tile_virus_power.py) takes each tile instance's power from its own run in place (``make tile-instance-ir``) and the top's own from its whole sign-off, at the corner of the power analysis, TT at 0.7 V.
 Each rail carries the whole current.
-Figures are from run ``release_1_0_1``.
+Figures are from run ``release_1_1_r3``.
 
 .. list-table::
    :header-rows: 1
@@ -447,68 +448,68 @@ Figures are from run ``release_1_0_1``.
      - VDD bumps over it
      - VSS bumps over it
    * - u_tile_0
-     - 7.841
+     - 7.842
      - 11.20
      - 14.00
      - c0r0
      - c0r1
    * - u_tile_1
-     - 7.839
+     - 7.840
      - 11.20
      - 14.00
      - c1r1 (90%), c2r0 (34%)
      - c1r0 (90%), c2r1 (34%)
    * - u_tile_2
-     - 7.838
+     - 7.839
      - 11.20
      - 14.00
      - c2r0 (16%), c3r1
      - c2r1 (16%), c3r0
    * - u_tile_3
-     - 7.836
-     - 11.19
-     - 13.99
+     - 7.837
+     - 11.20
+     - 14.00
      - c4r0
      - c4r1
    * - u_tile_4
-     - 7.838
+     - 7.839
      - 11.20
      - 14.00
      - c5r1
      - c5r0
    * - u_tile_5
-     - 7.838
+     - 7.839
      - 11.20
      - 14.00
      - c6r0, c7r1 (17%)
      - c6r1, c7r0 (17%)
    * - u_tile_6
-     - 7.837
+     - 7.838
      - 11.20
      - 14.00
      - c7r1 (33%), c8r0 (91%)
      - c7r0 (33%), c8r1 (91%)
    * - u_tile_7
-     - 7.836
-     - 11.19
+     - 7.837
+     - 11.20
      - 13.99
      - c9r1
      - c9r0
    * - pxd_top own logic
-     - 38.369
-     - 54.81
-     - 68.52
+     - 38.119
+     - 54.46
+     - 68.07
      - c0r2, c2r2, c4r2, c6r2, c8r2 (over no tile)
      - c1r2, c3r2, c5r2, c7r2, c9r2 (over no tile)
    * - block
-     - 101.073
-     - 144.39
-     - 180.49
+     - 100.831
+     - 144.04
+     - 180.06
      - all 15
      - all 15
 
 Bumps are named as under Bumps, and a pad that lies only partly over a tile's outline is given with the share of its area over it.
-The top's own logic is the top's total less its tiles, and the sign-off's own total is 101.097 mW, because it counts every tile at the tile's own sign-off figure of 7.841 mW.
+The top's own logic is the top's total less its tiles, and the sign-off's own total is 100.855 mW, because it counts every tile at the tile's own sign-off figure of 7.842 mW.
 
 Static IR must stay within 3% per rail at 1.25 times the virus current, shared as 0.5% inside the tile and 1.9% from the bumps to the tile pins.
 ``make ir-budget`` (scripts/ir_budget.py) adds the worst tile instance in place to the top's worst drop and holds the sum, scaled by 1.25, against 3%.
@@ -527,35 +528,34 @@ The tile figure is the larger of the virus and the sustained workload, because t
      - Result
    * - VDD
      - 0.314
-     - 1.018
-     - 1.332
-     - 1.665
+     - 1.039
+     - 1.353
+     - 1.691
      - 3.0
-     - 1.335
+     - 1.309
      - pass
    * - VSS
      - 0.324
-     - 0.955
-     - 1.279
+     - 0.956
+     - 1.280
      - 1.599
      - 3.0
      - 1.401
      - pass
 
-All figures are from run ``release_1_0_1`` (runs/release_1_0_1.rst), and the method is recorded in runs/virus_ir_budget.rst.
+All figures are from run ``release_1_1_r3`` (runs/release_1_1.rst), and the method is recorded in runs/virus_ir_budget.rst.
 The VDD tile figure is that of ``u_tile_0`` under the virus, and the VSS tile figure that of ``u_tile_0`` under the workload, against 0.259% under the virus.
 Static drop is linear in the load current, because the grid is a resistive network fed at fixed voltages, so the figures at 1.25 times are the analysed ones scaled by 1.25.
 The sum adds the worst drop inside any tile to the worst anywhere in the top, which bounds the drop at every cell.
 
 IR maps of the worst tile instance and of the top under the virus are in build/handoff/ir, one PNG and one CSV grid for each level and rail (scripts/ir_maps.py).
-The top's pictures of run ``release_1_0_1`` are kept as runs/ir_top_VDD_release_1_0_1.png and runs/ir_top_VSS_release_1_0_1.png.
-The tile's pictures of that run are the same as those of run ``release_1_0``, runs/ir_tile_VDD_release_1_0.png and runs/ir_tile_VSS_release_1_0.png.
+The pictures of run ``release_1_1_r3`` are kept as runs/ir_top_VDD_release_1_1_r3.png, runs/ir_top_VSS_release_1_1_r3.png, runs/ir_tile_VDD_release_1_1_r3.png and runs/ir_tile_VSS_release_1_1_r3.png.
 
 Hand-off files
 --------------
 
 ``make handoff`` fails when any file is missing or empty, and writes MANIFEST with the SHA-256 of every other file.
-In run ``release_1_0_1`` it wrote the 47 files below and MANIFEST.
+In run ``release_1_1_r3`` it wrote the 47 files below and MANIFEST.
 ``HANDOFF_BUILD`` points it at another build folder (default build).
 
 .. list-table::
@@ -605,7 +605,7 @@ Open items
 ----------
 
 The block is not signed off.
-In run ``release_1_0_1`` both levels' sign-offs say OPEN, the tile's on its mutants row and the top's on its ``levels`` row, and every other check that applies passed (25 at the tile, 27 at the top).
+In run ``release_1_1_r3`` both levels' sign-offs say OPEN, the tile's on its mutants row and the top's on its ``levels`` row, and every other check that applies passed (25 at the tile, 27 at the top).
 Each row of signoff/pending is still open:
 
 .. list-table::
@@ -614,6 +614,6 @@ Each row of signoff/pending is still open:
    * - Key
      - Figure
    * - ``pxd_tile:mutants:all``
-     - 23 of 30 mutants caught at the tile against a bar of 26 (run ``release_1_0_1``); the survivors are tag-buffer bookkeeping that no port can show (runs/mutants.rst)
+     - 23 of 30 mutants caught at the tile against a bar of 26 (run ``release_1_1_r3``); the survivors are tag-buffer bookkeeping that no port can show (runs/mutants.rst)
    * - ``pxd_top:levels:*``
      - the tile's sign-off does not pass (its mutants row), so the top's ``levels`` check cannot pass

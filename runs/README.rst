@@ -557,3 +557,21 @@ Overflow and DRC counts come from routing and are blank before it.
      - 0
      - 0
      -
+   * - ``release_1_1_r3``
+     - tile
+     - release 1.1: ``make signoff`` from a clean checkout of commit e3d78a6 (runs/release_1_1.rst); the same views as ``release_1_1``; worst signal slew 268.4 ps at SS; clock slew check PASS (42.7 ps at SS); SIGNOFF OPEN on mutants only; ``--release`` fails on mutants only
+     - +33.1
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 2,343
+   * - ``release_1_1_r3``
+     - top
+     - the same run, with every clock net that drives no register on M6 and M7: global routing and detailed routing as ``top_m6_trial``; SIGNOFF OPEN on ``levels`` only; worst signal slew 286.6 ps at SS; clock slew check PASS, every clock-network pin within 52.5 ps at SS; port skew 14.3 ps; view check PASS
+     - +32.6
+     - 0
+     - +15.9
+     - 0
+     - 0
+     - 3,272

@@ -2,8 +2,8 @@ Clock trees held to the clock-path limit
 ========================================
 
 Both levels' SDCs now hold every pin of the clock network to 79 ps at every corner (doc/constraints.rst, Transition limits), and ``make clock-slew-check`` reads every such pin on each level's final netlist with sign-off's extraction, at SS, TT and FF in ``func`` and ``shift``.
-This record gives the census before the change (run ``release_1_0_1``), on a trial layout of the top with the new tree (run ``top_tree_trial``), and in release 1.1 (run ``release_1_1``, runs/release_1_1.rst), and what each change bought.
-``func`` and ``shift`` read the same slews at every pin in all three runs, since ``scan_enable`` opens the clock gates but changes no clock edge.
+This record gives the census before the change (run ``release_1_0_1``), on a trial layout of the top with the new tree (run ``top_tree_trial``), in the first release run of release 1.1 (run ``release_1_1``), on trials of the upper clock nets, and in release 1.1 itself (run ``release_1_1_r3``, runs/release_1_1.rst), and what each change bought.
+``func`` and ``shift`` read the same slews at every pin in every run, since ``scan_enable`` opens the clock gates but changes no clock edge.
 
 Before: run ``release_1_0_1``
 -----------------------------
@@ -223,12 +223,92 @@ The routed database was extracted as sign-off extracts (``read_db``, sign-off's 
 
 Every pin is within 52.5 ps at SS, 26.5 ps inside the limit; the split buffers' inputs, 80.0 ps at worst in run ``release_1_1``, read 21.4 ps at most.
 The trial's ECO (``make top-eco``, 14 threads, 22.7 min) then repaired the 21 signal pins over 288 ps that routing had left (worst 333.0 ps) and routed 49 nets again with the tree builder's 76 rule nets held; on its new extraction it reads setup +32.6 ps, hold +16.9 ps and a worst signal pin of 286.6 ps on the flow's constraints (+25.4 ps, +1.0 ps and 290.9 ps in run ``release_1_1``'s ECO). The ECO routed no clock net again, and the clock census above was not repeated on its result.
-This is a trial and not the release: the release run on commit a027482 or later, with its sign-offs and ``make clock-slew-check``, has not been made.
+This was a trial; the release run on that flow, with its sign-offs and ``make clock-slew-check``, is run ``release_1_1_r3`` below.
+
+Release 1.1: run ``release_1_1_r3``
+-----------------------------------
+
+Run ``release_1_1_r3`` (runs/release_1_1.rst) is ``make signoff`` from a clean checkout of commit e3d78a6, whose flow is commit a027482's: the tile built again with its ECO (the same views as run ``release_1_1``), and the top laid out again with the upper clock nets on M6 and M7.
+Its top repeated the trial ``top_m6_trial`` stage for stage: the same tree (setup +33.1 ps, hold +20.0 ps after it), the same global routing (no overflow after 29 extra iterations, GRT-0273 on ``clock_split_net_518955``, setup +4.3 ps), the same violation counts in detailed routing (0 after 8 iterations, 40 min at 12 threads) and the same ECO result (setup +32.6 ps, hold +16.9 ps, worst signal pin 286.6 ps on the flow's constraints).
+``make clock-slew-check`` in that run passes at both levels, at SS, TT and FF in ``func`` and ``shift``:
+
+.. code-block:: text
+
+   clock slew check pxd_top: PASS     worst clock-network pin: 52.5 ps at clock_trunk_1_repeat_1_buffer/A (func SS)
+   clock slew check pxd_tile: PASS    worst clock-network pin: 42.7 ps at clkbuf_0_clk/A (func SS)
+
+.. list-table:: Top, worst pin of each class (ps), ``func`` (``shift`` the same)
+   :header-rows: 1
+
+   * - Class (pins)
+     - SS
+     - TT
+     - FF
+   * - ``clk`` port (1)
+     - 25.6
+     - 17.6
+     - 13.7
+   * - buffer inputs (667)
+     - 52.5 ``clock_trunk_1_repeat_1_buffer/A``
+     - 45.7
+     - 43.1
+   * - buffer outputs (667)
+     - 36.1 ``clock_trunk_buffer/Y``
+     - 24.6
+     - 18.0
+   * - clock gate inputs (12)
+     - 12.2
+     - 8.6
+     - 6.8
+   * - clock gate outputs (12)
+     - 21.3
+     - 14.6
+     - 11.3
+   * - register clock pins (1,878)
+     - 26.0 ``g_core[0].u_egress/send[7]$_SDFF_PP0_/CLK``
+     - 21.1
+     - 19.5
+   * - tile clock pins (8)
+     - 33.9 ``u_tile_3/clk``
+     - 23.0
+     - 17.4
+
+Of the buffer inputs, the 23 trunk pins read at most 52.5 ps at SS (45.7 TT, 43.1 FF), the 32 split buffers at most 21.4 ps (``clock_split_2818979/A``; 16.0 TT, 13.3 FF), and the other 612 at most 41.8 ps (``clock_gate_1_delay18991/A``, a balancing buffer).
+The figures equal the trial's routed census within 0.1 ps, so the ECO changed no clock pin by more.
+
+What each change bought, at SS on sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Run
+     - Worst clock-network pin
+     - What it bought
+   * - none (release 1.0.1's tree)
+     - ``release_1_0_1``
+     - 158.6 ps, ``clock_trunk_0_buffer/A``
+     - 22 pins over 79 ps; the root drove 124 um to each side, and the gated trees of egresses 6 and 1 ran 25 um round
+   * - trunk repeated every 45 um or less, leaf-tree nets over eight buffers split in fours (commit 45a0f22)
+     - ``release_1_1``
+     - 80.0 ps, ``clock_split_2518976/A``
+     - trunk 158.6 to 60.5 ps; register clock pins 42.6 to 25.9 ps; one split net under gate 10 still routed 28 um round on M4 and M5
+   * - wide rule on the upper nets (commit 048bb80)
+     - ``release_1_1_r2``
+     - not reached (63.0 ps at global routing)
+     - nothing: the width is not legal in the kit, and detailed routing was stopped
+   * - upper nets on M6 and M7 (commit a027482)
+     - ``release_1_1_r3``
+     - 52.5 ps, ``clock_trunk_1_repeat_1_buffer/A``
+     - no net round; split inputs 80.0 to 21.4 ps, trunk 60.5 to 52.5 ps; tile pins' insertion 43.5 to 64.0 ps less at SS than in ``release_1_1``; the spread of all register arrivals 74.9 to 39.2 ps at SS (25.0 ps at TT); port skew 36.5 to 14.3 ps
+
+Insertion delay and power in run ``release_1_1_r3`` against release 1.0.1 (tables below): the tile clock pins at TT 197.2 to 209.8 ps (191.8 to 210.2 in release 1.0.1, 236.6 to 264.2 in ``release_1_1``), the spine groups' means at TT 362.9 to 382.6 ps (362.4 to 398.3), the spread of all register arrivals, tile registers included, 39.2 ps at SS, 25.0 ps at TT and 18.6 ps at FF (61.4, 48.4 and 40.5 in release 1.0.1); sign-off's clock skew 28.5 ps and port skew 14.3 ps at SS (26.2 ps in release 1.0.1); the clock network's power at TT 3.33 mW (3.19 in release 1.0.1, 3.38 in ``release_1_1``), and sign-off's clock power 3.28 mW.
+The tile passes as it did in release 1.0.1 (42.7 ps at SS, 42.8 ps then).
 
 Insertion delays, arrivals and clock power
 ------------------------------------------
 
-Made by ``scripts/clock_tree_table.py`` from the reports of ``scripts/clock_tree_report.tcl`` (written by ``make clock-slew-check``) of each run, on the final netlist and sign-off's extraction (the trial: its routed netlist and the flow's extraction), in ``func``.
+Made by ``scripts/clock_tree_table.py`` from the reports of ``scripts/clock_tree_report.tcl`` (written by ``make clock-slew-check``) of each run, on the final netlist and sign-off's extraction, in ``func``. The column of the trial ``top_tree_trial`` stood in this record until run ``release_1_1_r3`` took its place; its report was not kept, so the generator cannot make it again, and its summary is in the trial's section above.
 Arrivals are in ps from the clock's source edge, at the rising edge; a tile's registers follow its pin by the mean of its view's shortest and longest clock-tree path (215.6 ps at SS, 161.7 ps at TT and 131.0 ps at FF in release 1.0.1's views).
 The clock network's power is that of the top's own cells at the clock's activity (``report_power``'s Clock group), the tiles' trees not included.
 
@@ -241,183 +321,183 @@ SS
    * - Item
      - Pin or group
      - ``release_1_0_1``
-     - ``top_tree_trial``
      - ``release_1_1``
+     - ``release_1_1_r3``
    * - tile pin
      - u_tile_0/clk
      - 250.6
-     - 305.3
      - 307.4
+     - 263.9
    * - tile pin
      - u_tile_1/clk
      - 266.3
-     - 318.3
      - 324.0
+     - 269.2
    * - tile pin
      - u_tile_2/clk
      - 269.9
-     - 326.0
      - 340.3
+     - 276.3
    * - tile pin
      - u_tile_3/clk
      - 267.5
-     - 333.8
      - 338.3
+     - 279.2
    * - tile pin
      - u_tile_4/clk
      - 256.7
-     - 324.9
      - 330.0
+     - 273.1
    * - tile pin
      - u_tile_5/clk
      - 262.2
-     - 334.3
      - 334.7
+     - 280.0
    * - tile pin
      - u_tile_6/clk
      - 268.4
-     - 328.5
      - 327.3
+     - 274.3
    * - tile pin
      - u_tile_7/clk
      - 247.5
-     - 311.0
      - 306.8
+     - 263.0
    * - group mean
      - clock_column_0
      - 494.9
-     - 529.5
      - 550.7
+     - 505.3
    * - group mean
      - clock_column_1
      - 513.1
-     - 564.7
      - 565.8
+     - 509.5
    * - group mean
      - clock_column_2
      - 490.3
-     - 545.8
      - 563.7
+     - 498.3
    * - group mean
      - clock_column_3
      - 505.9
-     - 551.4
      - 576.7
+     - 514.1
    * - group mean
      - clock_column_4
      - 484.7
-     - 553.3
      - 571.8
+     - 516.1
    * - group mean
      - clock_column_5
      - 486.8
-     - 559.7
      - 556.7
+     - 501.9
    * - group mean
      - clock_column_6
      - 487.6
-     - 552.8
      - 551.2
+     - 501.0
    * - group mean
      - clock_column_7
      - 491.3
-     - 555.1
      - 545.6
+     - 501.3
    * - group mean
      - clock_gate_0
      - 492.9
-     - 559.8
      - 568.9
+     - 511.1
    * - group mean
      - clock_gate_1
      - 495.0
-     - 561.5
      - 563.2
+     - 504.1
    * - group mean
      - clock_gate_2
      - 499.6
-     - 556.0
      - 569.3
+     - 504.2
    * - group mean
      - clock_gate_3
      - 500.8
-     - 562.5
      - 554.9
+     - 504.7
    * - group mean
      - clock_gate_4
      - 492.6
-     - 547.7
      - 544.5
+     - 500.3
    * - group mean
      - clock_gate_5
      - 520.4
-     - 546.9
      - 539.5
+     - 490.5
    * - group mean
      - clock_gate_6
      - 490.7
-     - 550.3
      - 551.4
+     - 497.1
    * - group mean
      - clock_gate_7
      - 484.9
-     - 563.7
      - 567.7
+     - 512.2
    * - group mean
      - clock_gate_8
      - 489.5
-     - 555.3
      - 564.3
+     - 502.6
    * - group mean
      - clock_gate_9
      - 490.9
-     - 551.3
      - 558.7
+     - 500.5
    * - group mean
      - clock_gate_10
      - 506.8
-     - 553.4
      - 581.9
+     - 508.8
    * - group mean
      - clock_gate_11
      - 480.6
-     - 545.4
      - 544.1
+     - 500.1
    * - group mean
      - clock_single_0
      - 490.8
-     - 547.7
      - 561.4
+     - 496.2
    * - group mean
      - clock_single_1
      - 483.3
-     - 555.2
      - 556.5
+     - 500.0
    * - group mean
      - clock_spine_3
      - 496.2
-     - 549.8
      - 554.1
+     - 498.9
    * - group mean
      - clock_spine_4
      - 496.6
-     - 557.2
      - 565.6
+     - 509.6
    * - spread
      - all registers, tiles' included
      - 61.4
-     - 45.0
      - 74.9
+     - 39.2
    * - spread
      - top registers
      - 47.3
-     - 38.1
      - 60.3
+     - 28.9
    * - power
      - clock network (mW)
      - 2.60
-     - 2.77
      - 2.75
+     - 2.72
 
 TT
 ~~
@@ -428,183 +508,183 @@ TT
    * - Item
      - Pin or group
      - ``release_1_0_1``
-     - ``top_tree_trial``
      - ``release_1_1``
+     - ``release_1_1_r3``
    * - tile pin
      - u_tile_0/clk
      - 195.2
-     - 235.6
      - 237.2
+     - 198.1
    * - tile pin
      - u_tile_1/clk
      - 208.1
-     - 245.8
      - 251.0
+     - 202.0
    * - tile pin
      - u_tile_2/clk
      - 210.2
-     - 251.5
      - 264.2
+     - 207.0
    * - tile pin
      - u_tile_3/clk
      - 208.3
-     - 258.8
      - 262.7
+     - 209.1
    * - tile pin
      - u_tile_4/clk
      - 200.3
-     - 252.8
      - 255.5
+     - 205.0
    * - tile pin
      - u_tile_5/clk
      - 202.2
-     - 258.7
      - 258.5
+     - 209.8
    * - tile pin
      - u_tile_6/clk
      - 208.9
-     - 253.8
      - 253.4
+     - 205.8
    * - tile pin
      - u_tile_7/clk
      - 191.8
-     - 240.2
      - 236.6
+     - 197.2
    * - group mean
      - clock_column_0
      - 374.2
-     - 399.8
      - 414.9
+     - 374.3
    * - group mean
      - clock_column_1
      - 388.5
-     - 425.8
      - 427.8
+     - 377.5
    * - group mean
      - clock_column_2
      - 371.8
-     - 412.4
      - 427.1
+     - 368.6
    * - group mean
      - clock_column_3
      - 381.6
-     - 417.1
      - 436.6
+     - 379.6
    * - group mean
      - clock_column_4
      - 367.3
-     - 419.9
      - 432.0
+     - 382.6
    * - group mean
      - clock_column_5
      - 366.2
-     - 423.3
      - 420.7
+     - 371.5
    * - group mean
      - clock_column_6
      - 369.1
-     - 419.5
      - 417.0
+     - 371.6
    * - group mean
      - clock_column_7
      - 369.7
-     - 418.1
      - 410.9
+     - 371.0
    * - group mean
      - clock_gate_0
      - 372.3
-     - 423.2
      - 430.4
+     - 377.7
    * - group mean
      - clock_gate_1
      - 374.2
-     - 425.0
      - 426.6
+     - 373.4
    * - group mean
      - clock_gate_2
      - 377.3
-     - 418.7
      - 430.7
+     - 372.6
    * - group mean
      - clock_gate_3
      - 378.0
-     - 424.9
      - 419.2
+     - 373.6
    * - group mean
      - clock_gate_4
      - 370.5
-     - 412.9
      - 410.1
+     - 370.3
    * - group mean
      - clock_gate_5
      - 398.3
-     - 412.9
      - 406.5
+     - 362.9
    * - group mean
      - clock_gate_6
      - 368.3
-     - 415.9
      - 416.1
+     - 367.7
    * - group mean
      - clock_gate_7
      - 365.9
-     - 426.6
      - 428.8
+     - 379.5
    * - group mean
      - clock_gate_8
      - 369.9
-     - 420.0
      - 427.6
+     - 371.2
    * - group mean
      - clock_gate_9
      - 370.6
-     - 415.7
      - 422.7
+     - 370.5
    * - group mean
      - clock_gate_10
      - 384.4
-     - 416.9
      - 440.7
+     - 377.3
    * - group mean
      - clock_gate_11
      - 363.5
-     - 411.2
      - 410.2
+     - 370.6
    * - group mean
      - clock_single_0
      - 370.4
-     - 412.2
      - 424.4
+     - 366.1
    * - group mean
      - clock_single_1
      - 362.4
-     - 419.0
      - 419.7
+     - 369.1
    * - group mean
      - clock_spine_3
      - 375.0
-     - 417.4
      - 421.1
+     - 370.6
    * - group mean
      - clock_spine_4
      - 375.2
-     - 423.1
      - 428.0
+     - 378.2
    * - spread
      - all registers, tiles' included
      - 48.4
-     - 31.3
      - 56.9
+     - 25.0
    * - spread
      - top registers
      - 41.9
-     - 30.5
      - 50.9
+     - 22.5
    * - power
      - clock network (mW)
      - 3.19
-     - 3.40
      - 3.38
+     - 3.33
 
 FF
 ~~
@@ -615,181 +695,181 @@ FF
    * - Item
      - Pin or group
      - ``release_1_0_1``
-     - ``top_tree_trial``
      - ``release_1_1``
+     - ``release_1_1_r3``
    * - tile pin
      - u_tile_0/clk
      - 164.2
-     - 196.2
      - 197.4
+     - 160.3
    * - tile pin
      - u_tile_1/clk
      - 175.4
-     - 204.8
      - 209.4
+     - 163.3
    * - tile pin
      - u_tile_2/clk
      - 176.4
-     - 209.1
      - 220.9
+     - 167.5
    * - tile pin
      - u_tile_3/clk
      - 174.8
-     - 216.1
      - 219.6
+     - 169.3
    * - tile pin
      - u_tile_4/clk
      - 168.2
-     - 211.5
      - 213.2
+     - 165.7
    * - tile pin
      - u_tile_5/clk
      - 168.6
-     - 215.6
      - 215.3
+     - 169.7
    * - tile pin
      - u_tile_6/clk
      - 175.2
-     - 211.5
      - 211.4
+     - 166.5
    * - tile pin
      - u_tile_7/clk
      - 160.6
-     - 200.1
      - 197.0
+     - 159.3
    * - group mean
      - clock_column_0
      - 304.3
-     - 324.7
      - 336.1
+     - 297.7
    * - group mean
      - clock_column_1
      - 315.9
-     - 345.0
      - 347.4
+     - 300.0
    * - group mean
      - clock_column_2
      - 303.0
-     - 335.1
      - 347.6
+     - 293.3
    * - group mean
      - clock_column_3
      - 309.4
-     - 339.2
      - 355.2
+     - 301.5
    * - group mean
      - clock_column_4
      - 299.3
-     - 342.6
      - 350.7
+     - 304.5
    * - group mean
      - clock_column_5
      - 296.5
-     - 343.9
      - 341.8
+     - 295.7
    * - group mean
      - clock_column_6
      - 300.4
-     - 341.9
      - 339.0
+     - 295.9
    * - group mean
      - clock_column_7
      - 299.2
-     - 338.6
      - 332.9
+     - 294.6
    * - group mean
      - clock_gate_0
      - 302.6
-     - 344.3
      - 350.1
+     - 300.6
    * - group mean
      - clock_gate_1
      - 304.3
-     - 346.0
      - 347.5
+     - 297.7
    * - group mean
      - clock_gate_2
      - 306.5
-     - 339.4
      - 350.5
+     - 296.4
    * - group mean
      - clock_gate_3
      - 306.9
-     - 345.1
      - 340.8
+     - 297.3
    * - group mean
      - clock_gate_4
      - 300.3
-     - 335.2
      - 332.8
+     - 294.6
    * - group mean
      - clock_gate_5
      - 328.6
-     - 335.9
      - 330.3
+     - 288.6
    * - group mean
      - clock_gate_6
      - 298.3
-     - 338.3
      - 338.2
+     - 292.9
    * - group mean
      - clock_gate_7
      - 297.3
-     - 347.1
      - 348.5
+     - 302.2
    * - group mean
      - clock_gate_8
      - 301.3
-     - 342.3
      - 348.9
+     - 295.6
    * - group mean
      - clock_gate_9
      - 301.3
-     - 337.7
      - 344.2
+     - 295.6
    * - group mean
      - clock_gate_10
      - 314.4
-     - 338.0
      - 359.4
+     - 300.7
    * - group mean
      - clock_gate_11
      - 296.2
-     - 333.8
      - 332.9
+     - 295.3
    * - group mean
      - clock_single_0
      - 300.0
-     - 333.1
      - 344.4
+     - 290.1
    * - group mean
      - clock_single_1
      - 292.2
-     - 339.4
      - 339.9
+     - 292.6
    * - group mean
      - clock_spine_3
      - 305.1
-     - 340.9
      - 344.1
+     - 296.5
    * - group mean
      - clock_spine_4
      - 304.9
-     - 345.1
      - 348.4
+     - 301.4
    * - spread
      - all registers, tiles' included
      - 40.5
-     - 26.2
      - 45.1
+     - 18.6
    * - spread
      - top registers
      - 39.9
-     - 26.2
      - 44.9
+     - 18.6
    * - power
      - clock network (mW)
      - 4.33
-     - 4.57
      - 4.55
+     - 4.48
 

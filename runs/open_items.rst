@@ -1,7 +1,7 @@
 Open items
 ==========
 
-Every sign-off check that does not pass stands in signoff/pending with its figure; an own check of the project's that fails has no row there and is listed below with its figure (the clock-tree slew check of run ``release_1_1``).
+Every sign-off check that does not pass stands in signoff/pending with its figure; an own check of the project's that fails has no row there and would be listed below with its figure; in release 1.1 (run ``release_1_1_r3``) every own check passed.
 This page gives the longer account behind each row and the weaknesses that are known but carry no row.
 
 Tile mutants (``pxd_tile:mutants:all``)
@@ -22,7 +22,7 @@ Top levels (``pxd_top:levels:*``)
 ---------------------------------
 
 The top's ``levels`` check passes only when the tile's own whole run says PASS, and the tile's says OPEN on the row above.
-Everything else in the top's whole run is recorded in runs/release_1_0_1.rst.
+Everything else in the top's whole run is recorded in runs/release_1_1.rst.
 
 Known weaknesses without a row
 ------------------------------
@@ -31,8 +31,8 @@ Known weaknesses without a row
 * The top ECO's retry after DRT-1231 (a pin without an access point) has never run.
 * ``scan_enable`` enters over tile 7's pin, where the loop for ports that meet a tile pin puts it, not beside the clock; flow/pxd_top/pins.tcl says so, and no check holds its position.
 * The tile bench's idle bound is held at its limit only for the lower bound (doc/verification.rst).
-* Clock-tree slew. Every clock-network pin of both levels is held to 79 ps at every corner (doc/constraints.rst, Transition limits) and ``make clock-slew-check`` checks it. In run ``release_1_1`` it fails at the top on one pin, ``clock_split_2518976/A`` at 80.0 ps at SS, because the global router took the gated root net under egress 1's data gate 28 um south and back (142.7 um of wire for a 32 um group), so that run is not released. A rule of twice the width on the tree's upper nets (run ``release_1_1_r2``, commit 048bb80) is not legal in the kit, whose width tables allow 0.024 um and then 0.12 um on M4 and M5, and its detailed routing was stopped with 165 rectangle-only violations. Since commit a027482 every clock net that drives no register is routed on M6 and M7; the trial ``top_m6_trial`` on run ``release_1_1``'s tile views routed clean and read every clock-network pin within 52.5 ps at SS before its ECO (runs/clock_tree.rst). No release run has been made on that commit, so release 1.1 is still open. Its global routing needed all 29 extra iterations and dropped the tree builder's rule from one split net to end without overflow, so M6 over the spine has little room left.
-* ``signoff``'s electrical check does not hold the SDC's clock-path slew limit, and signoff/pending carries a 'tool:' row for it at each level (``pxd_tile:electrical:clock_path``, ``pxd_top:electrical:clock_path``), under which nothing fails, so that sign-off prints it as a note. The check reads the SDC's slew limits with ``report_check_types -max_slew`` in OpenROAD's timer, which applies no ``set_max_transition -clock_path`` limit there: sign-off's own report for run ``release_1_1``'s top (``func`` at SS, whose effective SDC carries the 79 ps limit) lists only ``place17877/A`` against 320 ps, and the installed OpenSTA 3.1.0 on the same netlist and SS extraction reported no clock pin at a clock-path limit of 79, 50 or 15 ps, while ``clock_split_2518976/A`` read 80.0 ps and register clock pins about 20 ps; a ``-data_path`` limit of 250 ps and a design-wide limit of 60 ps were each reported as expected. ``make clock-slew-check`` stands in for it and holds every clock-network pin of both levels to the SDC's 79 ps.
-* The top's sign-off hold in run ``release_1_1`` is +1.4 ps (``func`` at FF), from +13.9 ps in release 1.0.1; the flow now repairs hold against the tiles' earliest arrivals, with a 5 ps margin in its ECO.
+* Clock-tree slew. Every clock-network pin of both levels is held to 79 ps at every corner (doc/constraints.rst, Transition limits) and ``make clock-slew-check`` checks it. Release 1.1 (run ``release_1_1_r3``) passes at both levels, with the top's worst pin at 52.5 ps at SS (runs/clock_tree.rst). It gets there by routing every clock net that drives no register on M6 and M7, since commit a027482; the first release run on M4 and M5 (``release_1_1``) failed on one pin at 80.0 ps, where the global router took a gated root net 28 um round, and a rule of twice the width (``release_1_1_r2``) is not legal in the kit's width tables. The top's global routing now needs all 29 of its extra iterations, and drops the tree builder's rule from one split net (GRT-0273), to end without overflow, so M6 over the spine has little room left: a change that adds routing there may overflow, and nothing checks that margin ahead of a run except ``make top-clock-census`` at global routing.
+* ``signoff``'s electrical check does not hold the SDC's clock-path slew limit, and signoff/pending carries a 'tool:' row for it at each level (``pxd_tile:electrical:clock_path``, ``pxd_top:electrical:clock_path``), under which nothing fails, so that sign-off prints it as a note. The check reads the SDC's slew limits with ``report_check_types -max_slew`` in OpenROAD's timer, which applies no ``set_max_transition -clock_path`` limit there: sign-off's own report for run ``release_1_1``'s top (``func`` at SS, whose effective SDC carries the 79 ps limit) lists only ``place17877/A`` against 320 ps, and the installed OpenSTA 3.1.0 on the same netlist and SS extraction reported no clock pin at a clock-path limit of 79, 50 or 15 ps, while ``clock_split_2518976/A`` read 80.0 ps and register clock pins about 20 ps; a ``-data_path`` limit of 250 ps and a design-wide limit of 60 ps were each reported as expected. It was tried again with signoff 1.6d on 27 December: in a scratch copy of run ``release_1_1``'s tile with the clock-path limit lowered to 15 ps (the effective SDC carried it), ``signoff run --only electrical`` passed all 13 items, while the tile's register clock pins read 22.8 ps at TT and 28.2 ps at SS. ``make clock-slew-check`` stands in for it and holds every clock-network pin of both levels to the SDC's 79 ps.
+* The top's sign-off hold in release 1.1 (run ``release_1_1_r3``) is +15.9 ps (``func`` at FF, ``depth_tag[45]`` into ``u_tile_5``), against +13.9 ps in release 1.0.1 and +1.4 ps in the first run ``release_1_1``; the flow repairs hold against the tiles' earliest arrivals, with a 5 ps margin in its ECO. Flat timing reads +14.0 ps across the tile boundary and +8.0 ps inside the tiles (the tile's own figure).
 * The timing views give ``clk`` the 320 ps ``max_transition`` of every input, though each block is built and checked to the 79 ps clock-path limit inside it; an integrator reading only a view is not told to drive ``clk`` within that.
 * flow/common/timing_view.tcl and scripts/view_figures.tcl each read an output's load limit from the same report in the same way, so that part of the view check is not independent of the view it checks.
