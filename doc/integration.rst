@@ -286,7 +286,7 @@ Each level has two Liberty views at each corner, written by flow/pxd_top/abstrac
 
 The two views of a corner differ only in their clock-to-output tables.
 ``NAME.lib`` gives the latest arrival of each output after the clock edge and is the view to read for setup, or alone.
-``NAME_min.lib`` gives the earliest and is read for hold (``read_liberty -min``), because one output can be reached from registers of different latency and the earliest arrival lies up to 28 ps before the latest at SS.
+``NAME_min.lib`` gives the earliest and is read for hold (``read_liberty -min``), because one output can be reached from registers of different latency: in run ``release_1_1_r3`` the two slow tables differ by up to 25.4 ps at the top (``warp_data[75]``) and 18.9 ps at the tile (``xbar_data[7]``), and the two fast tables by up to 12.8 and 9.3 ps.
 A tool that takes one view per corner should be given ``NAME.lib`` and a hold margin of the difference between the two tables.
 
 The arcs are those of ``write_timing_model`` on the ``func`` constraints, with the port delays and port drivers left out and the clock's source latency set to 0, and three sets of figures are taken again on the netlist:
