@@ -50,6 +50,28 @@ module pxd_request_mirror
     end
   end
 
+  // checks
+  // The tile's registers enter and leave reset one edge after the spine's,
+  // so the check is armed two edges after rst_n is first seen low. The
+  // arming registers are read only by the assertion, so synthesis removes
+  // them with it.
+  logic spine_reset_seen = 1'b0;
+  logic tile_reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spine_reset_seen <= 1'b1;
+    end
+    tile_reset_seen <= spine_reset_seen;
+  end
+
+  // no token arrives at a full mirror
+  always_ff @(posedge clk) begin
+    if (tile_reset_seen && rst_n) begin
+      assert (!(request && valid[WARP_QUEUE_DEPTH-1] && !grant));
+    end
+  end
+
   assign head_valid = valid[0];
   assign head_core = core[0];
 

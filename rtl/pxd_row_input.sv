@@ -3,6 +3,7 @@ module pxd_row_input
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            port_rst_n,
   input  logic                            scan_enable,
   input  logic                            first_tile,
 
@@ -19,6 +20,7 @@ module pxd_row_input
   input  logic [7:0]                      hash_mask1,
   input  logic [7:0]                      hash_mask2,
   input  logic [CORES*CORE_BITS-1:0]      core_map,
+  input  logic                            merge_enable,
 
   output logic                            launch_valid,
   output logic [RING_ADDRESS_BITS-1:0]    launch_address,
@@ -32,6 +34,7 @@ module pxd_row_input
   output logic                            row_end,
   output logic [TAG_BITS-1:0]             row_tag,
   output logic [CORE_BITS-1:0]            row_core,
+  output logic                            row_merge,
   output logic [LANES*COVERAGE_BITS-1:0]  row_coverage,
   output logic [LANES-1:0]                row_occupied,
   output logic [LANES*PRIMITIVE_BITS-1:0] row_primitive,
@@ -71,6 +74,10 @@ module pxd_row_input
   logic config_busy_next;
   logic held_by_ring;
   logic config_wait;
+  logic [CORE_BITS-1:0] offered_core;
+  logic row_held;
+  logic [CORE_BITS-1:0] held_core;
+  logic held_merge;
 
   assign input_present = input_valid && input_ready;
   assign input_kept = skid_valid && input_present;
@@ -133,6 +140,9 @@ module pxd_row_input
   assign config_wait = first_tile && (config_busy_next || (input_kept && input_row.config_row));
 
   // control
+  // port_rst_n is the tile's rst_n before its edge register, so depth_ready
+  // falls at the edge that captures the reset and no row is accepted at the
+  // edge at which the tile's registers clear
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skid_valid <= 1'b0;
@@ -145,7 +155,7 @@ module pxd_row_input
       if (row_taken) begin
         row_first <= source.last;
       end
-      depth_ready <= !skid_valid_next && !config_wait && !tag_full;
+      depth_ready <= port_rst_n && !skid_valid_next && !config_wait && !tag_full;
     end
   end
 
@@ -158,7 +168,29 @@ module pxd_row_input
     return core_map[CORE_BITS*index +: CORE_BITS];
   endfunction
 
-  assign row_core = skid_valid ? hash_core(skid_row.tag) : hash_core(input_row.tag);
+  assign offered_core = skid_valid ? hash_core(skid_row.tag) : hash_core(input_row.tag);
+
+  // configuration of a waiting row
+  // a row that is offered and not taken keeps the core and merge rule of the
+  // first cycle in which it was offered, so that a configuration write while
+  // it waits cannot split it under one value and record it under another
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_held <= 1'b0;
+    end else begin
+      row_held <= row_valid && !row_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!row_held) begin
+      held_core <= offered_core;
+      held_merge <= merge_enable;
+    end
+  end
+
+  assign row_core = row_held ? held_core : offered_core;
+  assign row_merge = row_held ? held_merge : merge_enable;
 
   function automatic logic [LANES-1:0] occupancy(input logic [LANES*COVERAGE_BITS-1:0] coverage);
     for (int j = 0; j < LANES; j++) begin

@@ -20,7 +20,7 @@ module pxd_scatter
   input  logic                            idle_sample,
   input  logic                            row_sample,
   input  logic [IDLE_COUNT_BITS-1:0]      flush_idle,
-  input  logic                            merge_enable,
+  input  logic                            row_merge,
 
   input  logic                            tag_available,
   input  logic [TAG_INDEX_BITS-1:0]       tag_free_entry,
@@ -128,7 +128,7 @@ module pxd_scatter
   assign row_empty = count == 4'd0;
 
   assign split = row_valid && row_first && a_valid
-              && (b_valid || !merge_enable || a_core != row_core);
+              && (b_valid || !row_merge || a_core != row_core);
   assign flush_due = idle_count >= flush_idle && fill != 3'd0;
   assign flush_wanted = split || flush_due;
   assign flush = flush_wanted && queue_ready;
@@ -298,6 +298,25 @@ module pxd_scatter
       idle_count <= '0;
     end else if (idle_sample && idle_count != '1) begin
       idle_count <= idle_count + 1'b1;
+    end
+  end
+
+  // checks, armed once the tile's registers have been through reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // a screen tile in B follows an ended A, and only the open screen tile continues
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && row_direct && complete && row_b_valid) begin
+      assert (a_ended);
+    end
+    if (reset_seen && rst_n && row_taken && !row_first) begin
+      assert (open_valid);
     end
   end
 

@@ -108,6 +108,7 @@ module pxd_tile
   logic                            row_end;
   logic [TAG_BITS-1:0]             row_tag;
   logic [CORE_BITS-1:0]            row_core;
+  logic                            row_merge;
   logic [LANES*COVERAGE_BITS-1:0]  row_coverage;
   logic [LANES-1:0]                row_occupied;
   logic [LANES*PRIMITIVE_BITS-1:0] row_primitive;
@@ -120,6 +121,7 @@ module pxd_tile
   pxd_row_input u_row_input (
     .clk             (clk),
     .rst_n           (tile_rst_n),
+    .port_rst_n      (rst_n),
     .scan_enable     (scan_enable),
     .first_tile      (first_tile),
     .depth_valid     (depth_valid),
@@ -134,6 +136,7 @@ module pxd_tile
     .hash_mask1      (hash_mask1),
     .hash_mask2      (hash_mask2),
     .core_map        (core_map),
+    .merge_enable    (merge_enable),
     .launch_valid    (launch_valid),
     .launch_address  (launch_address),
     .launch_data     (launch_data),
@@ -144,6 +147,7 @@ module pxd_tile
     .row_end         (row_end),
     .row_tag         (row_tag),
     .row_core        (row_core),
+    .row_merge       (row_merge),
     .row_coverage    (row_coverage),
     .row_occupied    (row_occupied),
     .row_primitive   (row_primitive),
@@ -190,7 +194,7 @@ module pxd_tile
     .idle_sample    (idle_sample),
     .row_sample     (row_sample),
     .flush_idle     (flush_idle),
-    .merge_enable   (merge_enable),
+    .row_merge      (row_merge),
     .tag_available  (tag_available),
     .tag_free_entry (tag_free_entry),
     .tag_allocate   (tag_allocate),

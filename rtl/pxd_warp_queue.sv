@@ -136,4 +136,24 @@ module pxd_warp_queue
     end
   end
 
+  // checks, armed once the tile's registers have been through reset
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // the spine never grants an empty queue nor a tile on two consecutive edges
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && grant) begin
+      assert (occupancy != '0);
+      assert (!hold_valid);
+    end
+    if (reset_seen && rst_n && write) begin
+      assert (write_ready);
+    end
+  end
+
 endmodule
