@@ -111,6 +111,8 @@ package pxd_bench_pkg;
     int           join_epoch_sent[CORES][TILES];
     int           warps_received[CORES];
     int           end_marks_seen[TILES];
+    bit           set_aside[TILES];
+    logic [WARP_BITS-1:0] aside_warps[CORES][$];
     int           drops_retired[CORES];
     int           matched[4];
     bit           log_arrivals = 0;
@@ -164,6 +166,7 @@ package pxd_bench_pkg;
         ready_low_run[tile] = 0;
         ready_low_longest[tile] = 0;
         end_marks_seen[tile] = 0;
+        set_aside[tile] = 0;
       end
       for (int core = 0; core < CORES; core++) begin
         link_close_edge[core] = 0;
@@ -370,6 +373,10 @@ package pxd_bench_pkg;
 
       header = warp_header(bits);
       source = int'(header[2:0]);
+      if (set_aside[source]) begin
+        aside_warps[core].push_back(bits);
+        return;
+      end
       found = find_match(core, source, bits);
 
       // A partial warp that arrives before the bench is sure of the idle
@@ -510,16 +517,23 @@ package pxd_bench_pkg;
 
     // reset rules at the ports
 
+    // The tiles register the reset at edge 4 after rst_n falls, so depth_ready
+    // must be low from edge 5 or a row is taken into a tile that is clearing.
+    // The egress registers clear at edge 4 as well, so no beat is sampled from
+    // edge 5. Edge 6 would apply to a late first synchronizer stage, which this
+    // bench cannot produce: rst_n changes at the falling edge.
     function void check_ports();
       bit resetting;
-      if (edge_count < fall_edge + 6)
+      if (edge_count < fall_edge + 4 || edge_count < 7)
         return;
       resetting = rise_edge <= fall_edge || edge_count <= rise_edge + 4;
       if (resetting) begin
         if (depth_ready != '0)
-          fail($sformatf("depth_ready %02h during reset", depth_ready));
+          fail($sformatf("depth_ready %02h during reset, edge %0d after rst_n fell", depth_ready,
+                         edge_count - fall_edge + 1));
         if (warp_valid != '0)
-          fail($sformatf("warp_valid %02h during reset", warp_valid));
+          fail($sformatf("warp_valid %02h during reset, edge %0d after rst_n fell", warp_valid,
+                         edge_count - fall_edge + 1));
       end else if (edge_count == rise_edge + 5) begin
         if (depth_ready != 8'hFF)
           fail($sformatf("depth_ready %02h at edge 6 after reset, expected ff", depth_ready));
@@ -656,6 +670,8 @@ package pxd_bench_pkg;
         if (accepted[tile]) begin
           accept_edge[tile] = edge_count;
           rows_accepted[tile]++;
+          if (set_aside[tile])
+            continue;
           if (tile == 0 && row.config_row) begin
             if (!model.window_open)
               window_rows = 0;
@@ -667,7 +683,7 @@ package pxd_bench_pkg;
               first_rows[tile]++;
             model.tiles[tile].accept_row(row, edge_count);
           end
-        end else if (ready_now[tile] && !valid_next[tile])
+        end else if (ready_now[tile] && !valid_next[tile] && !set_aside[tile])
           model.tiles[tile].idle_edge(edge_count);
         if (model.tiles[tile].fault != "") begin
           fail(model.tiles[tile].fault);
@@ -1363,7 +1379,135 @@ package pxd_bench_pkg;
                          close_edge + 16, close_edge + 17));
       end
       log_arrivals = 0;
+      drain(800);
+      audit_credits();
+      waiting_row_trials();
       finish_run(800);
+    endtask
+
+    // The bench item takes at most twelve runs, so run_config ends with these trials.
+    task run_config_wait();
+      waiting_row_trials();
+      finish_run(800);
+    endtask
+
+    // The core_map write is taken as A's partial warp gets the first free
+    // queue entry, and the hash_mask0 write after that warp has left.
+    task waiting_row_trials();
+      waiting_row_trial(REG_CORE_MAP, 32'h00FA_C6C8, 38);
+      waiting_row_trial(REG_HASH_MASK0, 32'h0000_0011, 20);
+    endtask
+
+    function bit aside_matches(pxd_tile_model outcome);
+      int next[CORES];
+      int core;
+      for (core = 0; core < CORES; core++)
+        next[core] = 0;
+      foreach (outcome.issued[index]) begin
+        core = outcome.issued[index].core;
+        if (next[core] >= aside_warps[core].size() || aside_warps[core][next[core]] != outcome.issued[index].bits)
+          return 0;
+        next[core]++;
+      end
+      for (core = 0; core < CORES; core++)
+        if (next[core] != aside_warps[core].size())
+          return 0;
+      return 1;
+    endfunction
+
+    // Tile 3 holds six warps for core 3, which has no credit. A ends with two
+    // quads held, and T, a first row for another core, waits behind them while
+    // a broadcast write moves T onto core 3. The split from A and the core of
+    // T must both follow the value before the write, or both the value after.
+    // The tile's warps are judged here against both outcomes, not by the
+    // scoreboard.
+    task waiting_row_trial(logic [11:0] register, logic [31:0] data, int first_credit);
+      row_t rows[$];
+      pxd_tile_model old_outcome;
+      pxd_tile_model new_outcome;
+      int t_accepted;
+      int start;
+      int expected_warps;
+      int seen;
+
+      stop_streams();
+      clear_stim();
+      for (int core = 0; core < CORES; core++)
+        init_credits[core] = 8;
+      init_credits[3] = 0;
+      reset_now(8);
+      cycles(6);
+      credit_hold[3] = 1;
+      write_config(4'd3, REG_FLUSH_IDLE, 32'd255);
+
+      // six full warps for core 3, then A with two quads and T with eight
+      for (int index = 0; index < 6; index++)
+        rows.push_back(make_row(8'h03, index == 5, 8'hFF));
+      rows.push_back(make_row(8'h0B, 1, pick_lanes(2)));
+      rows.push_back(make_row(8'h12, 1, 8'hFF));
+
+      old_outcome = new(3);
+      new_outcome = new(3);
+      old_outcome.write(REG_FLUSH_IDLE, 32'd255);
+      new_outcome.write(REG_FLUSH_IDLE, 32'd255);
+      new_outcome.write(register, data);
+      foreach (rows[index]) begin
+        old_outcome.accept_row(rows[index], 0);
+        new_outcome.accept_row(rows[index], 0);
+      end
+      if (old_outcome.fill != 0)
+        old_outcome.flush_idle_partial(0);
+      if (new_outcome.fill != 0)
+        new_outcome.flush_idle_partial(0);
+      expected_warps = old_outcome.issued.size();
+      if (new_outcome.issued.size() > expected_warps)
+        expected_warps = new_outcome.issued.size();
+
+      for (int core = 0; core < CORES; core++)
+        aside_warps[core].delete();
+      set_aside[3] = 1;
+      foreach (rows[index])
+        push_row(3, rows[index], 0);
+      wait_stim(3, 100);
+      t_accepted = accept_edge[3];
+
+      // one queue entry frees for A's partial warp, the next about 100 edges later for T
+      credit_forced[3].push_back(t_accepted + first_credit);
+      credit_forced[3].push_back(t_accepted + 138);
+      while (edge_count < t_accepted + 37)
+        step();
+      push_row(0, make_config({NODE_ALL, register}, data), 0);
+      while (edge_count < t_accepted + 160)
+        step();
+      credit_hold[3] = 0;
+
+      start = edge_count;
+      do begin
+        step();
+        seen = 0;
+        for (int core = 0; core < CORES; core++)
+          seen += aside_warps[core].size();
+      end while (seen < expected_warps && edge_count - start < 600);
+      cycles(20);
+      set_aside[3] = 0;
+
+      if (aside_matches(old_outcome))
+        $display("waiting first row, register %03h: T took the value before the write", register);
+      else if (aside_matches(new_outcome))
+        $display("waiting first row, register %03h: T took the value after the write", register);
+      else begin
+        fail($sformatf("waiting first row, register %03h: tile 3 warps match neither the old nor the new value",
+                       register));
+        for (int core = 0; core < CORES; core++)
+          foreach (aside_warps[core][index])
+            $display("  seen on core %0d    %s", core, warp_text(aside_warps[core][index]));
+        foreach (old_outcome.issued[index])
+          $display("  before, core %0d     %s", old_outcome.issued[index].core,
+                   warp_text(old_outcome.issued[index].bits));
+        foreach (new_outcome.issued[index])
+          $display("  after, core %0d      %s", new_outcome.issued[index].core,
+                   warp_text(new_outcome.issued[index].bits));
+      end
     endtask
 
     task push_held_rows(int rows);
@@ -1481,7 +1625,57 @@ package pxd_bench_pkg;
       cycles(10);
       start_streams(STREAM_RANDOM);
       cycles(200);
+      drain(1000);
+      audit_credits();
+      offer_across_reset();
       finish_run(1000);
+    endtask
+
+    // also the last step of run_reset
+    task run_reset_offer();
+      offer_across_reset();
+      finish_run(400);
+    endtask
+
+    function void offered_in_reset();
+      if (edge_count == fall_edge && ready_now != 8'hFF)
+        fail($sformatf("depth_ready %02h at edge 1 after rst_n fell, expected ff", ready_now));
+      if (valid_next != 8'hFF)
+        fail($sformatf("rows offered on links %02h only at edge %0d after rst_n fell", valid_next,
+                       edge_count - fall_edge + 1));
+      for (int tile = 0; tile < TILES; tile++)
+        if (accepted[tile] && edge_count >= fall_edge + 4)
+          fail($sformatf("tile %0d took a row at edge %0d after rst_n fell, in reset", tile,
+                         edge_count - fall_edge + 1));
+    endfunction
+
+    // Four-quad rows on every link in every cycle across resets of 4, 6 and 12
+    // edges. Rows taken at edges 1 to 4 are discarded with the reset.
+    task offer_across_reset();
+      int lengths[3] = '{4, 6, 12};
+      start_run(8);
+      return_delay_min = 1;
+      return_delay_max = 1;
+      for (int tile = 0; tile < TILES; tile++)
+        stream_core[tile] = tile;
+      start_streams(STREAM_WORKLOAD);
+      foreach (lengths[trial]) begin
+        cycles(40 + 3 * trial);
+        rst_request = 0;
+        repeat (lengths[trial]) begin
+          step();
+          offered_in_reset();
+        end
+        rst_request = 1;
+        repeat (5) begin
+          step();
+          offered_in_reset();
+        end
+        step();
+        if (accepted != 8'hFF)
+          fail($sformatf("rows taken on links %02h only at edge 6 after rst_n rose", accepted));
+      end
+      stop_streams();
     endtask
 
     task run_flush();
@@ -1924,7 +2118,9 @@ package pxd_bench_pkg;
         "random": run_random();
         "starved": run_starved();
         "config": run_config();
+        "config_wait": run_config_wait();
         "reset": run_reset();
+        "reset_offer": run_reset_offer();
         "flush": run_flush();
         "tagbuffer": run_tagbuffer();
         "cases": run_cases();

@@ -790,6 +790,17 @@ module pxd_tile_tb;
     int held_high;
     bit window;
 
+    if (watch_ready && depth_ready !== 1'b1)
+      ready_low_ticks++;
+
+    // the edge that captures rst_n low also clears depth_ready
+    if (!rst_at(k)) begin
+      ready_low_checks++;
+      if (depth_ready !== 1'b0)
+        fail("depth_ready high after the edge that captured rst_n low");
+      return;
+    end
+
     rows_held(k, held_low, held_high);
     window = tile == 0 && in_config_window(k);
     if (window || held_low >= 2)
@@ -803,8 +814,6 @@ module pxd_tile_tb;
                      "the row and skid registers both hold rows"));
     if (!window && held_high == 0 && depth_ready !== 1'b1)
       fail("depth_ready low with no row held and no packet on the ring");
-    if (watch_ready && depth_ready !== 1'b1)
-      ready_low_ticks++;
   endfunction
 
   function automatic void set_exact(int k);
