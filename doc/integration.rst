@@ -322,6 +322,10 @@ The sequence is specified in doc/interface.rst (Reset).
      - ``rst_n`` low across 4 rising edges of ``clk``
    * - every register cleared
      - by edge 6 after ``rst_n`` falls
+   * - ``depth_ready`` low after ``rst_n`` falls
+     - from edge 5, or 6 when the synchronizer's first stage resolves late
+   * - last beat that a core can sample after ``rst_n`` falls
+     - at edge 4, or 5
    * - ``depth_ready`` raised after ``rst_n`` rises
      - at edge 5, or 6 when the synchronizer's first stage resolves late
    * - first row accepted
@@ -329,7 +333,7 @@ The sequence is specified in doc/interface.rst (Reset).
    * - first credit return counted
      - sampled at edge 5 or later (one at edge 4 counts only when the first stage resolved at edge 1)
 
-While the logic behind a port is in reset, ``depth_ready`` and ``warp_valid`` are low and ``credit_return`` is ignored.
+No row is accepted once the tiles are in reset, and ``credit_return`` is ignored while the spine is in reset.
 A core may see beat 0 of a warp without its beat 1 when reset falls between them, and must discard it.
 A core must return at least five credits after reset for full rate, and never hold more than 63.
 

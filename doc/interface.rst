@@ -167,7 +167,8 @@ Tile ports
      - 4, 4
      - The tile's four scan chains.
 
-Every tile input but ``clk`` and ``scan_enable`` is captured in a register at the tile's edge before any logic, and every tile output but ``scan_out`` is driven straight from a register.
+Every tile input but ``clk``, ``scan_enable`` and ``rst_n`` is captured in a register at the tile's edge before any logic, and every tile output but ``scan_out`` is driven straight from a register.
+``rst_n`` is captured in the tile's reset register and also clears the ``depth_ready`` register at the same edge, so that no row is accepted at the edge at which the tile's registers clear.
 ``scan_enable`` reaches the scan flops and the clock gates' test enables without a register, because a register on it would be in the chains that it controls.
 Until scan is stitched, ``scan_out`` is tied low in the RTL.
 
@@ -184,18 +185,21 @@ Tags need not be unique: each screen tile is tracked separately, and two screen 
 
 A tile holds ``depth_ready`` low in these cases, and raises it in the cycle after the last of them ends:
 
-* during reset, and in the cycle after the tile leaves reset;
+* in reset, from the edge that captures the tile's ``rst_n`` low, and in the cycle after the tile leaves reset;
 * while its skid register holds a row;
 * for tile 0, from the cycle after a configuration row is accepted until that packet has returned around the ring;
 * while every tag-buffer entry is in use.
 
-Rows with up to four occupied quads on average are accepted at one a cycle while the tile's warps are granted without delay.
+A row that is not processed at the edge after it is accepted moves to the skid register then, so one more row can be accepted at that edge.
+The row accepted at that edge is held in the input register while the skid register is full.
+Rows with up to four occupied quads on average over any 16 consecutive rows are accepted at one a cycle while every warp that the tile issues is full and granted without delay.
 A row is never lost or repeated.
 
 Screen tile to core
 -------------------
 
-The core of a screen tile is computed once, from the tag of its first row and the tile's configuration when that row reaches the scatter, and is kept until the screen tile's last warp has left the tile.
+The core of a screen tile is computed once, from the tag of its first row and the tile's configuration in the first cycle in which that row is offered to the scatter (on tile 0, after the round trip that holds it), and is kept until the screen tile's last warp has left the tile.
+A first row that waits at the scatter keeps that core and the ``merge_enable`` of the same cycle until it is taken, and both decide its case under Warp assembly.
 
 .. code-block:: text
 
@@ -220,14 +224,18 @@ A screen tile is recorded in the assembly register from its first row until the 
 At the first row of a screen tile T, with core ``c``:
 
 1. If the assembly register records no screen tile, T becomes A.
-2. If the assembly register records one screen tile, which has ended, T becomes B when ``merge_enable`` is 1 and A's core is ``c``. ``b_first`` is then ``n``.
+2. If the assembly register records one screen tile, which has ended, T becomes B when ``merge_enable``, as taken with T's core, is 1 and A's core is ``c``. ``b_first`` is then ``n``.
 3. Otherwise (merging is off, the core differs, or A and B are both recorded) the partial warp is issued first, and T becomes A of an empty assembly register.
 
 A partial warp is also issued when ``flush_idle`` idle cycles have been counted and the assembly register holds at least one quad.
-An idle cycle is a cycle in which the tile's ``depth_ready`` is high and ``depth_valid`` is low, counted at the tile's input register.
-The count restarts at every accepted row and at every issue of a warp.
-Cycles in which the tile holds ``depth_ready`` low do not count, and neither does a configuration row.
+An idle cycle is a cycle in which the tile's ``depth_ready`` is high and ``depth_valid`` is low, sampled at the tile's input register.
+Cycles in which the tile holds ``depth_ready`` low do not count.
+The count restarts at every accepted row, a configuration row included, and at every issue of a warp.
+Counting starts again with the idle cycle sampled at the edge after an accepted row, or at the edge at which a warp enters the queue.
+A row that issues a warp at the edge after it is accepted therefore leads to the same flush edge as a row that does not.
 The partial warp enters the warp queue ``flush_idle + 1`` edges after the edge that samples the first of those idle cycles, or later if the queue is full.
+While a due partial warp waits for room, accepted rows do not restart the count, which is compared with the current ``flush_idle`` in every cycle.
+A tile writes at most one warp an edge into its queue, in order, each at the first edge at which an entry is free.
 An accepted row joins the assembly register only when the queue can take the warps it completes.
 With ``flush_idle`` at 1, an idle cycle counted while such a row waits can issue the partial warp ahead of it, and the row's quads then start the next warp.
 Quad order is kept either way.
@@ -349,7 +357,7 @@ A dropped grant occupies its tile and the core arbiter for two cycles like any o
 Latency
 -------
 
-With no contention and credits available, a row that completes a warp and is accepted at edge 0 gives that warp's beat 0 sampled by the core at edge 7.
+With no contention and credits available, a row that completes a warp or issues an end-only warp and is accepted at edge 0 gives that warp's beat 0 sampled by the core at edge 7.
 A row that issues a partial warp and completes a warp of its own gives the two warps' beats 0 at edges 7 and 9.
 The specification's bound is 10 edges.
 
@@ -396,7 +404,8 @@ If it is itself a configuration row, it is launched as the next packet then.
 
 A write to tile 0 or to every tile takes effect in tile 0 before the row behind the configuration row is processed.
 A write reaches the other nodes at some cycle within the round trip.
-Screen tiles that begin on other tiles during a round trip may take either the old or the new value of a register written by that packet; the order is free there.
+On tiles 1 to 7, a screen tile whose first row is first offered to the scatter during a round trip takes either the old or the new value of a register written by that packet.
+Which one is free, but the same value sets both its core and its case under Warp assembly.
 Every node has taken the new value once tile 0 raises ``depth_ready`` again.
 
 .. list-table::
@@ -452,8 +461,8 @@ Every node has taken the new value once tile 0 raises ``depth_ready`` again.
      - bit ``k`` enables warp link ``k``
 
 Data bits above a register's width are ignored.
-A new ``hash_mask`` or ``core_map`` value applies to screen tiles whose first row reaches the scatter after the write, never to one already started.
-A new ``merge_enable`` applies at the next first row.
+A new ``hash_mask``, ``core_map`` or ``merge_enable`` value applies to screen tiles whose first row is first offered to the scatter after the write.
+A screen tile whose first row was offered before the write keeps the values of that row's first cycle, even while that row still waits.
 A new ``flush_idle`` applies to the next comparison with the idle count.
 
 Reset
@@ -463,15 +472,19 @@ Reset
 Assertion and release both pass through these registers, so the whole block is reset synchronously.
 Edge 1 is the first edge after ``rst_n`` changes.
 The synchronizer's first stage resolves the change at edge 1, or at edge 2 when it goes metastable.
-Counting from the edge at which the first stage resolves, the second stage follows one edge later, the spine's logic sees the reset from the stage after that, and the tiles one edge later still.
+Counting from the edge at which the first stage resolves, the second stage follows one edge later, the spine's reset register one edge after that, and each tile's reset register one edge later still (edges 2, 3 and 4 when the first stage resolves at edge 1).
+The registers behind each reset register change at the next edge, but ``depth_ready`` falls at the same edge as the tile's reset register.
 
 The minimum reset is ``rst_n`` low across 4 rising edges of ``clk``.
 That covers a first stage that resolves late, and every register of the block is cleared by edge 6 after ``rst_n`` falls.
 Reset clears every queue, the assembly registers, the tag buffers, the request mirrors, the credit counts, the ring and the egress registers, and sets every configuration register to its reset value.
 Warps and configuration packets in flight are discarded; a core may see beat 0 of a warp without its beat 1 when reset falls between them, and must discard that beat.
 
-While the logic behind a port is in reset, that port accepts no transfer: ``depth_ready`` and ``warp_valid`` are low, and ``credit_return`` is ignored.
-After ``rst_n`` rises, ``depth_ready`` rises at edge 5 (edge 6 when the first stage resolves late), so the first row can be accepted at edge 6.
+After ``rst_n`` falls, ``depth_ready`` is low from edge 5 (6 when the first stage resolves late), because the tile's ``rst_n`` clears it at edge 4 (5), the edge that captures the reset.
+No row, a configuration row included, is accepted once the tiles are in reset, and the rows that the tiles hold then are discarded.
+The spine's egress registers clear at edge 4 (5), so a beat can still be sampled at edge 4 (5), and none later.
+``credit_return`` is ignored while the spine is in reset.
+After ``rst_n`` rises, ``depth_ready`` rises at edge 5 (edge 6 when the first stage resolves late), so the first row can be accepted at edge 6 (7).
 Credit returns count from edge 5, as given under Crossbar and credits.
 
 Scan

@@ -14,7 +14,7 @@ The tile configuration names ``dut.u_tile_0`` as the instance whose activity giv
    * - ``tb/pxd_model_pkg.sv``
      - Reference model: hash, assembly register, end marks, flushes, configuration registers and link enables, one model per tile
    * - ``tb/pxd_bench_pkg.sv``
-     - Row generators, credit model, link monitor and scoreboard, and the twelve runs
+     - Row generators, credit model, link monitor and scoreboard, and the twelve runs (the last steps of ``test=config`` and ``test=reset`` also run alone as ``test=config_wait`` and ``test=reset_offer``)
    * - ``tb/pxd_tb.sv``
      - Clock, watchdog and the port connections
    * - ``tests/cases/merge_rows.hex``
@@ -63,9 +63,13 @@ Checks in every run
    * - Disabled links
      - A link whose ``link_enable`` bit has been clear for a whole round trip must carry no beat.
    * - Reset
-     - ``depth_ready`` and ``warp_valid`` are low from edge 7 after ``rst_n`` falls until edge 5 after it rises. At edge 6 after it rises every ``depth_ready`` is high.
+     - ``depth_ready`` and ``warp_valid`` are low from edge 5 after ``rst_n`` falls until edge 5 after it rises. At edge 6 after it rises every ``depth_ready`` is high. The bench changes ``rst_n`` at the falling edge of ``clk``, so the synchronizer's first stage always resolves at edge 1 and the late case (edge 6) is not produced. The first reset of a run is judged from edge 7.
    * - Round trip
      - After a configuration row accepted at edge ``c``, tile 0's ``depth_ready`` is low at edge ``c + 2`` and rises again within 80 edges. Two rows back to back take at least twice as long as one, less 3 edges, because one packet is on the ring at a time.
+
+The RTL's own assertions run in every RTL simulation of both benches, and a failed assertion fails the run.
+They check that the request mirror takes no token while it is full, that the scatter records a screen tile as B only behind an ended A and continues only the open screen tile, and that the warp queue is never granted while empty or on two consecutive edges and never written without room.
+Each is armed once every register that it reads has been through reset.
 
 No output is judged before edge 7 of the first reset.
 Around a reset the scoreboard keeps its expectations until edge 6 after ``rst_n`` falls, so a warp already granted may still arrive, and beat 0 alone is accepted in that window.
@@ -107,12 +111,12 @@ Runs
      - Some tile holds ``depth_ready`` low for at least 50 edges, and nothing is lost once the credits return.
      - Row format and acceptance
    * - ``test=config``
-     - ``hash_mask`` and ``core_map`` writes on tile 0 inside a screen tile and right before a first row, two configuration rows back to back, merging off and on, ``flush_idle`` changes, writes to tile 3 alone and to every node, writes that change nothing, and a configuration row while tile 0 holds a partial warp.
-     - Started screen tiles keep their core and the held row takes the new hash. The partial warp held over a round trip arrives at edge ``r + flush_idle + 6`` or ``+ 7``, with ``r`` the edge at which ``depth_ready`` is seen high again.
+     - ``hash_mask`` and ``core_map`` writes on tile 0 inside a screen tile and right before a first row, two configuration rows back to back, merging off and on, ``flush_idle`` changes, writes to tile 3 alone and to every node, writes that change nothing, and a configuration row while tile 0 holds a partial warp. Then the waiting first row on tile 3: six warps for core 3 wait for credit, A (tag 0x0B) ends with two quads held, and the first row of T (tag 0x12, core 2) waits behind them while a broadcast write moves T onto core 3, ``core_map`` 0xFAC6C8 as A's partial warp takes the first free entry, and in a second trial ``hash_mask0`` 0x11 after that warp has left (also ``+test=config_wait``).
+     - Started screen tiles keep their core and the held row takes the new hash. The partial warp held over a round trip arrives at edge ``r + flush_idle + 6`` or ``+ 7``, with ``r`` the edge at which ``depth_ready`` is seen high again. Tile 3's warps in the waiting-row trials are judged outside the scoreboard against the two consistent outcomes, the value before the write (A alone on core 3, T on core 2) and the value after it (A and T in one warp with ``b_first`` 2 on core 3, then T's last two quads); a split decided with one value and a core taken from the other fails. T is offered to the scatter before the write, so the design gives the first.
      - R10, S4, Configuration
    * - ``test=reset``
-     - A minimum reset in traffic with a broadcast write on the ring, rows offered from the rise, credits returned at edges 3 and 5 and during reset, resets at four phases of a warp on the links, a 20-edge reset, and a reset after random traffic.
-     - The first row is accepted at edge 6. A core receives exactly one warp on the credit returned at edge 5, and none on credits returned in reset or at edge 3. Traffic after each reset uses reset values.
+     - A minimum reset in traffic with a broadcast write on the ring, rows offered from the rise, credits returned at edges 3 and 5 and during reset, resets at four phases of a warp on the links, a 20-edge reset, and a reset after random traffic. Then a four-quad row on every link in every cycle across resets of 4, 6 and 12 edges (also ``+test=reset_offer``).
+     - The first row is accepted at edge 6. A core receives exactly one warp on the credit returned at edge 5, and none on credits returned in reset or at edge 3. Traffic after each reset uses reset values. With rows offered across the fall, no row is accepted from edge 5 after ``rst_n`` falls until the tiles leave reset, and every link takes its first row at edge 6 after the rise.
      - R5, Reset
    * - ``test=flush``
      - On every tile at once, ``flush_idle`` of 1, 16 and 40, with gaps of ``flush_idle - 1`` and ``flush_idle`` idle cycles. Then on tile 0 a partial warp held over a round trip for 16 and 40.
@@ -217,7 +221,7 @@ Every output is read at every edge after reset.
    * - Request tokens
      - In model order, with the model's core, at the exact edge where the specification fixes it (an uncontended row, an idle flush).
    * - ``depth_ready``
-     - Low in reset, high at the first edge after ``rst_n`` is sampled high, low behind a configuration row on tile 0 until the packet returns, low with both row registers full.
+     - Low after the edge that samples the tile's ``rst_n`` low and through reset, high at the first edge after ``rst_n`` is sampled high, low behind a configuration row on tile 0 until the packet returns, low with both row registers full. The bench offers no row at an edge at which the tile samples ``rst_n`` low, so the rule that no row is accepted in reset is checked by the top bench's ``test=reset``.
    * - Ring
      - Tiles 1 to 7 pass a packet on unchanged two edges later. Tile 0 launches each configuration packet once, after the previous one returned, and never forwards a returned packet.
 
@@ -275,6 +279,7 @@ Proof
 ~~~~~
 
 All 184 assertions together form one inductive invariant, which holds after reset because every assertion waits for ``reset_seen``.
+The proof model leaves out the RTL's own assertions in the scatter and the warp queue, so the invariant is the wrapper's alone, because the warp queue's expect legal grants from the spine and the wrapper leaves them free.
 Its induction step is split over ten SBY tasks in ``formal/pxd_tile.sby``, because ``z3`` did not decide the step with every assertion as a goal within an hour, while each group alone takes seconds to minutes.
 Each task keeps one group as its goals and turns every other assertion into an assumption:
 
@@ -313,9 +318,9 @@ The proof tasks set ``assume_early off``, because SBY otherwise bypasses the reg
    * - ``totals``
      - ``open_fits``, ``ended_fits``, ``marks_fit``, ``live_split``, ``live_bound``, ``tag_available``
 
-The proof tasks make nine tile signals free in every cycle (``cutpoint``): the configuration values ``hash_mask0`` to ``hash_mask2``, ``core_map``, ``flush_idle`` and ``merge_enable`` as the tile reads them, the row's ``row_occupied`` and ``row_core``, and ``a_core``, the A record's core read from the tag buffer.
+The proof tasks make ten tile signals free in every cycle (``cutpoint``): the configuration values ``hash_mask0`` to ``hash_mask2``, ``core_map``, ``flush_idle`` and ``merge_enable`` as the tile reads them, the row's ``row_occupied``, ``row_core`` and ``row_merge``, and ``a_core``, the A record's core read from the tag buffer.
 They only choose how many quads a row adds, which core a screen tile goes to, and whether a split or an idle flush is due.
-A free value lets the proof consider every sequence that the tile can make and more, so a pass holds for the tile, and 305 of the model's 585 register bits drop out (the ring, the configuration registers, the row's coverage and tag, and the entries' cores).
+A free value lets the proof consider every sequence that the tile can make and more, so a pass holds for the tile, and the registers that only feed them drop out of the model (the ring, the configuration registers, the row's coverage and tag, the waiting row's held core and merge rule, and the entries' cores).
 The bounded tasks keep the whole tile.
 
 ``make proofs`` runs the ten tasks (SBY, ``smtbmc z3``) and fails unless every task reports a pass within ``PROOF_SECONDS`` (one hour by default), and ``make -j2 proofs`` runs two at a time.
