@@ -65,6 +65,7 @@ $(eval $(call top_digest,cts,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,clock_tre
 $(eval $(call top_digest,route,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,pre_global_route.tcl post_global_route.tcl tile_min_views.tcl)))
 $(eval $(call top_digest,final,$(TOP_SETTINGS) $(TOP_HOOKS)/final_report.tcl $(TILE_GDS)))
 $(eval $(call top_digest,eco,$(TOP_SETTINGS) $(addprefix $(TOP_HOOKS)/,eco_extract.tcl eco.tcl tile_min_views.tcl) $(TOP_ROOT)/flow/common/signal_slew.tcl))
+$(eval $(call top_digest,eco_repair,$(TOP_SETTINGS) $(TOP_HOOKS)/eco_route_repair.tcl))
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
@@ -72,7 +73,7 @@ top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_STAMPS)/final.done
-top-eco: $(TOP_STAMPS)/eco.done
+top-eco: $(TOP_STAMPS)/eco_repair.done
 
 # stages
 $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.md5 | $(TILE_LEF) $(TILE_LIB_SLOW) $(TILE_LIB_FAST)
@@ -105,6 +106,15 @@ $(TOP_STAMPS)/final.done: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/final.md5 | $
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/final.done $(TOP_STAMPS)/eco.md5
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_HOOKS)/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract
 	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) run RUN_SCRIPT=$(TOP_HOOKS)/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(TOP_ORFS) do-6_report
+	$(TOP_ORFS) do-gds
+	touch $@
+
+# Routing violations that the ECO leaves are repaired on its database, and
+# the final report and the GDS are made again; with none, the database is
+# left as it is.
+$(TOP_STAMPS)/eco_repair.done: $(TOP_STAMPS)/eco.done $(TOP_STAMPS)/eco_repair.md5
+	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) run RUN_SCRIPT=$(TOP_HOOKS)/eco_route_repair.tcl RUN_LOG_NAME_STEM=6_eco_repair
 	$(TOP_ORFS) do-6_report
 	$(TOP_ORFS) do-gds
 	touch $@
