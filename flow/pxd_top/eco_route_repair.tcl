@@ -42,8 +42,9 @@ foreach name $names {
 utl::info FLW 460 "$count routing violations of the ECO, $ripped nets named in them lose their wires"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
 
-# the tree's non-default rules are held off, as in the ECO, so that the
-# router keeps the clock nets' wires
+# The tree's non-default rules are held off, as in the ECO, so that the
+# router keeps the clock nets' wires. A clock net named in the report is
+# routed again without its rule.
 set held_rules {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
