@@ -51,23 +51,24 @@ module pxd_request_mirror
   end
 
   // checks
-  // The tile's registers enter and leave reset one edge after the spine's,
-  // so the check is armed two edges after rst_n is first seen low. The
+  // The check is armed once rst_n has been sampled low at two edges in a
+  // row. The tiles' registers clear one edge after the spine's, so only then
+  // has every request that the mirror can take come from a cleared tile. The
   // arming registers are read only by the assertion, so synthesis removes
   // them with it.
-  logic spine_reset_seen = 1'b0;
-  logic tile_reset_seen = 1'b0;
+  logic reset_low = 1'b0;
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      spine_reset_seen <= 1'b1;
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low) begin
+      reset_seen <= 1'b1;
     end
-    tile_reset_seen <= spine_reset_seen;
   end
 
   // no token arrives at a full mirror
   always_ff @(posedge clk) begin
-    if (tile_reset_seen && rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(request && valid[WARP_QUEUE_DEPTH-1] && !grant));
     end
   end

@@ -301,11 +301,17 @@ module pxd_scatter
     end
   end
 
-  // checks, armed once the tile's registers have been through reset
+  // checks
+  // They are armed once rst_n has been sampled low at two edges in a row.
+  // From a random start the reset registers themselves can hold a one-edge
+  // reset, after which the spine can grant on a request that the tile had
+  // not yet cleared.
+  logic reset_low = 1'b0;
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_low <= !rst_n;
+    if (!rst_n && reset_low) begin
       reset_seen <= 1'b1;
     end
   end
