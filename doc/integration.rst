@@ -4,7 +4,7 @@ Chip integration
 The PXD block (``pxd_top``) is delivered as a hard macro that contains eight instances of the hardened tile ``pxd_tile`` and the spine.
 It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C), and the block is not yet signed off (Open items below).
 ``make handoff`` writes every view named here into build/handoff from the final databases of both levels.
-Figures come from the run of release 1.1, ``release_1_1_r3``, a clean-checkout ``make signoff`` of commit e3d78a6 that built both levels, ran both sign-offs and every own check and wrote the hand-off (runs/release_1_1.rst).
+Figures come from run ``rtl_repair``, a ``make signoff`` of commit cb63c93 that built both levels, ran both sign-offs and every own check and wrote the hand-off (runs/rtl_repair.rst).
 
 Outline and origin
 ------------------
@@ -36,7 +36,7 @@ Every signal pin of the top is a rectangle on M5 at the die edge, on an M5 track
 The top's pins are placed by flow/pxd_top/pins.tcl, and their exact positions are in build/handoff/pxd_top/pxd_top.lef.
 A port that meets a tile pin is placed straight across from it, so each depth link lies under its own tile and each ``scan_out`` of a tile above it.
 
-.. list-table:: Pins of ``pxd_top`` (run ``release_1_1_r3``)
+.. list-table:: Pins of ``pxd_top`` (run ``rtl_repair``)
    :header-rows: 1
 
    * - Ports
@@ -90,7 +90,7 @@ It is a static input timed in the flow only, so its position changes no figure h
 
 The tile's pins are placed by flow/pxd_tile/pins.tcl and derived in doc/constraints.rst (Pins).
 
-.. list-table:: Pins of ``pxd_tile`` (run ``release_1_1_r3``)
+.. list-table:: Pins of ``pxd_tile`` (run ``rtl_repair``)
    :header-rows: 1
 
    * - Ports
@@ -187,31 +187,31 @@ Each tile pin is reached earlier than the top's registers by about the tile's ow
      - FF (ps)
      - Source
    * - mean arrival at the top's own registers
-     - 470.4
-     - 349.1
-     - 278.5
-     - top's sign-off, ``clock_arrival_clk_func_*`` (run ``release_1_1_r3``)
+     - 493.9
+     - 368.8
+     - 296.8
+     - top's sign-off, ``clock_arrival_clk_func_*`` (run ``rtl_repair``)
    * - arrival at the tile clock pins, earliest and latest rising edge over the eight
-     - 231.3 to 280.0
-     - 173.8 to 209.8
-     - 140.6 to 169.7
-     - ``make top-clock-arrival`` (scripts/tile_clock_arrival.tcl) on the build of run ``release_1_1_r3``
+     - 250.0 to 306.9
+     - 189.1 to 232.8
+     - 154.8 to 190.9
+     - ``make top-clock-arrival`` (scripts/tile_clock_arrival.tcl) on the build of run ``rtl_repair``
    * - mean arrival at the tile's registers from its clock pin
-     - 234.8
-     - 173.5
-     - 139.0
-     - tile's sign-off (run ``release_1_1_r3``)
+     - 233.5
+     - 172.4
+     - 137.9
+     - tile's sign-off (run ``rtl_repair``)
    * - clock-tree path of the top's views, earliest to latest register, rising
-     - 424.4 to 487.6
-     - 320.0 to 366.6
-     - 258.2 to 298.0
-     - pin ``clk`` of build/pxd_top/abstract/pxd_top_{slow,typical,fast}.lib (run ``release_1_1_r3``)
+     - 443.7 to 507.2
+     - 335.7 to 385.6
+     - 274.3 to 317.2
+     - pin ``clk`` of build/pxd_top/abstract/pxd_top_{slow,typical,fast}.lib (run ``rtl_repair``)
 
-The tile pins' early and late figures include the 0.95 and 1.05 derates, and tile 7 is reached first and tile 5 last at every corner.
-The top's skew at its port registers is 14.3 ps at SS against a 50 ps limit (run ``release_1_1_r3``).
-Sign-off holds the clock slew to 60 ps at TT at the clock pins of the top's registers (1,878 pins), where the worst is 21.1 ps (``g_core[0].u_egress/send[7]``).
+The tile pins' early and late figures include the 0.95 and 1.05 derates, and tile 7 is reached first and tile 3 last at every corner.
+The top's skew at its port registers is 12.4 ps at SS against a 50 ps limit (run ``rtl_repair``).
+Sign-off holds the clock slew to 60 ps at TT at the clock pins of the top's registers (1,878 pins), where the worst is 34.7 ps (``g_core[4].u_egress/send[0]``).
 Both SDCs hold every pin of the clock network, the ``clk`` port, every buffer's input and output, every clock gate's input and output, every register clock pin and at the top every tile clock pin, to a clock-path limit of 79 ps at every corner (doc/constraints.rst, Transition limits), and ``make clock-slew-check`` checks it on the final netlists with sign-off's extraction.
-In run ``release_1_1_r3`` the worst pin of the top is ``clock_trunk_1_repeat_1_buffer/A`` with 52.5 ps at SS (45.7 ps at TT), the worst tile clock pin ``u_tile_3/clk`` with 33.9 ps at SS (23.0 ps at TT), and the worst pin of the tile ``clkbuf_0_clk/A`` with 42.7 ps at SS, where the tile's own check reads its ``clk`` port at 38.5 ps with the SDC's driving cell (runs/clock_tree.rst, runs/release_1_1.rst).
+In run ``rtl_repair`` the worst pin of the top is ``clock_trunk_1_repeat_1_buffer/A`` with 50.6 ps at SS (42.7 ps at TT), the worst tile clock pin ``u_tile_2/clk`` with 33.2 ps at SS (22.5 ps at TT), and the worst pin of the tile ``clkbuf_leaf_31_u_warp_queue.g_entry[0].entry_clk/A`` with 41.2 ps at SS, where the tile's own check reads its ``clk`` port at 37.5 ps with the SDC's driving cell (runs/clock_tree.rst, runs/rtl_repair.rst).
 The timing views give ``clk`` the 320 ps ``max_transition`` of every input, but both levels were built and checked with their clock inputs within the 79 ps limit, so the chip should drive the top's ``clk`` within it (runs/open_items.rst).
 
 Timing views and port budgets
@@ -286,7 +286,7 @@ Each level has two Liberty views at each corner, written by flow/pxd_top/abstrac
 
 The two views of a corner differ only in their clock-to-output tables.
 ``NAME.lib`` gives the latest arrival of each output after the clock edge and is the view to read for setup, or alone.
-``NAME_min.lib`` gives the earliest and is read for hold (``read_liberty -min``), because one output can be reached from registers of different latency: in run ``release_1_1_r3`` the two slow tables differ by up to 25.4 ps at the top (``warp_data[75]``) and 18.9 ps at the tile (``xbar_data[7]``), and the two fast tables by up to 12.8 and 9.3 ps.
+``NAME_min.lib`` gives the earliest and is read for hold (``read_liberty -min``), because one output can be reached from registers of different latency: in run ``rtl_repair`` the two slow tables differ by up to 26.7 ps at the top (``warp_data[61]``) and 18.9 ps at the tile (``xbar_data[139]``), and the two fast tables by up to 13.3 and 9.2 ps.
 A tool that takes one view per corner should be given ``NAME.lib`` and a hold margin of the difference between the two tables.
 
 The arcs are those of ``write_timing_model`` on the ``func`` constraints, with the port delays and port drivers left out and the clock's source latency set to 0, and three sets of figures are taken again on the netlist:
@@ -393,7 +393,7 @@ Scan
 
 Every flip-flop is a scan flop (``SDFH``, which inverts), and every clock gate passes the clock while ``scan_enable`` is high.
 Each chain shifts one bit a cycle from ``scan_in`` to ``scan_out``, timed at 100 MHz in ``shift``, and inverts the data once for every flop.
-The chain order is written by the flow to scan_chains.rpt under each level's reports, and ``make top-scan-check`` shifts a pattern through every chain of the final netlists (32,838 bits, run ``release_1_1_r3``).
+The chain order is written by the flow to scan_chains.rpt under each level's reports, and ``make top-scan-check`` shifts a pattern through every chain of the final netlists (32,870 bits, run ``rtl_repair``).
 
 .. list-table::
    :header-rows: 1
@@ -402,14 +402,14 @@ The chain order is written by the flow to scan_chains.rpt under each level's rep
      - Place
      - Ports
      - Length (flops)
-   * - ``4i``, ``4i+2``
+   * - ``4i``
      - tile ``i``
-     - ``scan_in[4i]``, ``scan_out[4i]`` and so on
-     - 808
-   * - ``4i+1``, ``4i+3``
+     - ``scan_in[4i]``, ``scan_out[4i]``
+     - 809
+   * - ``4i+1``, ``4i+2``, ``4i+3``
      - tile ``i``
      - ``scan_in[4i+1]``, ``scan_out[4i+1]`` and so on
-     - 809
+     - 810
    * - 32, 34
      - spine
      - ``scan_in[32]``, ``scan_out[32]``, ``scan_in[34]``, ``scan_out[34]``
@@ -440,7 +440,7 @@ Virus power and IR
 The power virus (``test=virus`` of the top testbench) is the block's worst load, and the package's bump plan is sized on it.
 ``make package-power`` (scripts/tile_virus_power.py) takes each tile instance's power from its own run in place (``make tile-instance-ir``) and the top's own from its whole sign-off, at the corner of the power analysis, TT at 0.7 V.
 Each rail carries the whole current.
-Figures are from run ``release_1_1_r3``.
+Figures are from run ``rtl_repair``.
 
 .. list-table::
    :header-rows: 1
@@ -452,68 +452,68 @@ Figures are from run ``release_1_1_r3``.
      - VDD bumps over it
      - VSS bumps over it
    * - u_tile_0
-     - 7.842
-     - 11.20
-     - 14.00
+     - 7.902
+     - 11.29
+     - 14.11
      - c0r0
      - c0r1
    * - u_tile_1
-     - 7.840
-     - 11.20
-     - 14.00
+     - 7.901
+     - 11.29
+     - 14.11
      - c1r1 (90%), c2r0 (34%)
      - c1r0 (90%), c2r1 (34%)
    * - u_tile_2
-     - 7.839
-     - 11.20
-     - 14.00
+     - 7.902
+     - 11.29
+     - 14.11
      - c2r0 (16%), c3r1
      - c2r1 (16%), c3r0
    * - u_tile_3
-     - 7.837
-     - 11.20
-     - 14.00
+     - 7.902
+     - 11.29
+     - 14.11
      - c4r0
      - c4r1
    * - u_tile_4
-     - 7.839
-     - 11.20
-     - 14.00
+     - 7.901
+     - 11.29
+     - 14.11
      - c5r1
      - c5r0
    * - u_tile_5
-     - 7.839
-     - 11.20
-     - 14.00
+     - 7.902
+     - 11.29
+     - 14.11
      - c6r0, c7r1 (17%)
      - c6r1, c7r0 (17%)
    * - u_tile_6
-     - 7.838
-     - 11.20
-     - 14.00
+     - 7.903
+     - 11.29
+     - 14.11
      - c7r1 (33%), c8r0 (91%)
      - c7r0 (33%), c8r1 (91%)
    * - u_tile_7
-     - 7.837
-     - 11.20
-     - 13.99
+     - 7.902
+     - 11.29
+     - 14.11
      - c9r1
      - c9r0
    * - pxd_top own logic
-     - 38.119
-     - 54.46
-     - 68.07
+     - 38.822
+     - 55.46
+     - 69.32
      - c0r2, c2r2, c4r2, c6r2, c8r2 (over no tile)
      - c1r2, c3r2, c5r2, c7r2, c9r2 (over no tile)
    * - block
-     - 100.831
-     - 144.04
-     - 180.06
+     - 102.037
+     - 145.77
+     - 182.21
      - all 15
      - all 15
 
 Bumps are named as under Bumps, and a pad that lies only partly over a tile's outline is given with the share of its area over it.
-The top's own logic is the top's total less its tiles, and the sign-off's own total is 100.855 mW, because it counts every tile at the tile's own sign-off figure of 7.842 mW.
+The top's own logic is the top's total less its tiles, and the sign-off's own total is 102.036 mW, because it counts every tile at the tile's own sign-off figure of 7.902 mW.
 
 Static IR must stay within 3% per rail at 1.25 times the virus current, shared as 0.5% inside the tile and 1.9% from the bumps to the tile pins.
 ``make ir-budget`` (scripts/ir_budget.py) adds the worst tile instance in place to the top's worst drop and holds the sum, scaled by 1.25, against 3%.
@@ -531,35 +531,35 @@ The tile figure is the larger of the virus and the sustained workload, because t
      - Margin (%)
      - Result
    * - VDD
-     - 0.314
-     - 1.039
-     - 1.353
-     - 1.691
+     - 0.340
+     - 0.981
+     - 1.321
+     - 1.652
      - 3.0
-     - 1.309
+     - 1.348
      - pass
    * - VSS
-     - 0.324
-     - 0.956
-     - 1.280
-     - 1.599
-     - 3.0
+     - 0.419
+     - 0.982
      - 1.401
+     - 1.751
+     - 3.0
+     - 1.249
      - pass
 
-All figures are from run ``release_1_1_r3`` (runs/release_1_1.rst), and the method is recorded in runs/virus_ir_budget.rst.
-The VDD tile figure is that of ``u_tile_0`` under the virus, and the VSS tile figure that of ``u_tile_0`` under the workload, against 0.259% under the virus.
+All figures are from run ``rtl_repair`` (runs/rtl_repair.rst), and the method is recorded in runs/virus_ir_budget.rst.
+The VDD tile figure is that of ``u_tile_6`` under the workload, against 0.327% under the virus, and the VSS tile figure that of ``u_tile_6`` under the workload, against 0.246% under the virus.
 Static drop is linear in the load current, because the grid is a resistive network fed at fixed voltages, so the figures at 1.25 times are the analysed ones scaled by 1.25.
 The sum adds the worst drop inside any tile to the worst anywhere in the top, which bounds the drop at every cell.
 
 IR maps of the worst tile instance and of the top under the virus are in build/handoff/ir, one PNG and one CSV grid for each level and rail (scripts/ir_maps.py).
-The pictures of run ``release_1_1_r3`` are kept as runs/ir_top_VDD_release_1_1_r3.png, runs/ir_top_VSS_release_1_1_r3.png, runs/ir_tile_VDD_release_1_1_r3.png and runs/ir_tile_VSS_release_1_1_r3.png.
+The pictures of run ``rtl_repair`` are kept as runs/ir_top_VDD_rtl_repair.png, runs/ir_top_VSS_rtl_repair.png, runs/ir_tile_VDD_rtl_repair.png and runs/ir_tile_VSS_rtl_repair.png.
 
 Hand-off files
 --------------
 
 ``make handoff`` fails when any file is missing or empty, and writes MANIFEST with the SHA-256 of every other file.
-In run ``release_1_1_r3`` it wrote the 47 files below and MANIFEST.
+In run ``rtl_repair`` it wrote the 47 files below and MANIFEST.
 ``HANDOFF_BUILD`` points it at another build folder (default build).
 
 .. list-table::
@@ -609,7 +609,7 @@ Open items
 ----------
 
 The block is not signed off.
-In run ``release_1_1_r3`` both levels' sign-offs say OPEN, the tile's on its mutants row and the top's on its ``levels`` row, and every other check that applies passed (25 at the tile, 27 at the top).
+In run ``rtl_repair`` the tile's sign-off says OPEN on its mutants row, and the top's says FAIL on its ``gatesim`` row (the RTL's own assertion armed too early from a random start) and OPEN on its ``levels`` row, and every other check that applies passed (26 at the tile, 27 at the top).
 Each row of signoff/pending is still open:
 
 .. list-table::
@@ -618,6 +618,6 @@ Each row of signoff/pending is still open:
    * - Key
      - Figure
    * - ``pxd_tile:mutants:all``
-     - 23 of 30 mutants caught at the tile against a bar of 26 (run ``release_1_1_r3``); the survivors are tag-buffer bookkeeping that no port can show (runs/mutants.rst)
+     - 23 of 30 mutants caught at the tile against a bar of 26 (run ``rtl_repair``); six survivors are tag-buffer bookkeeping and the seventh the reset of a register that every reset clears anyway, none of which a port can show (runs/open_items.rst)
    * - ``pxd_top:levels:*``
      - the tile's sign-off does not pass (its mutants row), so the top's ``levels`` check cannot pass

@@ -69,7 +69,7 @@ Checks in every run
 
 The RTL's own assertions run in every RTL simulation of both benches, and a failed assertion fails the run.
 They check that the request mirror takes no token while it is full, that the scatter records a screen tile as B only behind an ended A and continues only the open screen tile, and that the warp queue is never granted while empty or on two consecutive edges and never written without room.
-Each is armed once every register that it reads has been through reset.
+Each is armed once its module has sampled ``rst_n`` low at two edges in a row, so that every register that it reads, the tiles' request registers among them, has been through reset.
 
 No output is judged before edge 7 of the first reset.
 Around a reset the scoreboard keeps its expectations until edge 6 after ``rst_n`` falls, so a warp already granted may still arrive, and beat 0 alone is accepted in that window.

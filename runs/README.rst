@@ -575,3 +575,21 @@ Overflow and DRC counts come from routing and are blank before it.
      - 0
      - 0
      - 3,272
+   * - ``rtl_repair``
+     - tile
+     - the RTL repairs of commit 831c8da (runs/rtl_repair.rst): ``make signoff`` with the layouts built before it on the same files; 13,928 cells after synthesis; worst signal slew 247.7 ps at SS; clock slew check PASS (41.2 ps at SS); SIGNOFF OPEN on mutants only, also on commit 93b6273's RTL against the same netlists
+     - +27.3
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 2,342
+   * - ``rtl_repair``
+     - top
+     - the same run: the ECO left 356 routing violations after a DRT-1231 restart, and the new repair stage routed 167 nets again to 0; SIGNOFF FAIL on ``gatesim`` (an assertion armed by a one-edge reset from a random start) and OPEN on ``levels``; gatesim passes on 93b6273's RTL against the same netlists; worst signal slew 289.6 ps at SS; clock slew check PASS (50.6 ps at SS); port skew 12.4 ps; view check PASS
+     - +58.6
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 3,338
