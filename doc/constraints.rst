@@ -266,6 +266,8 @@ After the clock tree, the flow's own repair is skipped, and ``flow/pxd_tile/post
 The tree is built of ``BUFx12`` cells with the clock wires estimated on M5 (``set_wire_rc -clock -layer M5``), because the platform's default estimate spread one queue entry's flops over 31 ps.
 Hold is repaired 8 ps past zero, and the ``HB`` delay cells are allowed in that repair alone, for the input registers whose minimum input delay of 0 leaves about 21 ps to add.
 ``make tile-cts``, ``tile-route``, ``tile-final`` and ``tile-eco`` continue the flow, the last being the scripted repair of the routed database (flow/pxd_tile/eco.tcl).
+The ECO first mends setup by swapping cells on the worst path to their SLVT twins, which share footprint and pins, so the extracted parasitics stay exact and are read again after each swap (flow/pxd_tile/vt_swap.tcl), until the worst setup slack is 10 ps.
+Its repair of what is left (slew, hold) keeps the extraction of the nets that it does not change and estimates the others from placement; that estimate is no measure for a net of many pins (a swap that it read as 24 ps gained gave 2 ps in sign-off), so the ECO times the routed result again on a new extraction.
 Global routing is offered 60% less of M2 and 45% less of M3 (``flow/pxd_tile/fastroute.tcl``), against the platform's 25% on every layer, because with the platform's values it left half of M3's capacity in use and a seventh of M4's, and the detailed router spent most of its time on M2 and M3, where the cells' pin access runs as well (runs/tile_route_layers.rst).
 
 The CI gate fails on a constraint that matches nothing, an unconstrained endpoint, a misplaced macro or a supply pin off its net, with each of the three SDC files.
