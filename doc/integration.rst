@@ -4,7 +4,7 @@ Chip integration
 The PXD block (``pxd_top``) is delivered as a hard macro that contains eight instances of the hardened tile ``pxd_tile`` and the spine.
 It is built in ASAP7 for 1.0 GHz at SS (0.63 V, 100 C), and the block is not yet signed off (Open items below).
 ``make handoff`` writes every view named here into build/handoff from the final databases of both levels.
-Figures come from run ``rtl_repair``, a ``make signoff`` of commit cb63c93 that built both levels, ran both sign-offs and every own check and wrote the hand-off (runs/rtl_repair.rst).
+Figures come from run ``rtl_armed``, a ``make signoff`` of commit 0edad36 that built the top, kept the tile's layout built before it from the same files, ran both sign-offs and every own check and wrote the hand-off (runs/rtl_armed.rst).
 
 Outline and origin
 ------------------
@@ -36,7 +36,7 @@ Every signal pin of the top is a rectangle on M5 at the die edge, on an M5 track
 The top's pins are placed by flow/pxd_top/pins.tcl, and their exact positions are in build/handoff/pxd_top/pxd_top.lef.
 A port that meets a tile pin is placed straight across from it, so each depth link lies under its own tile and each ``scan_out`` of a tile above it.
 
-.. list-table:: Pins of ``pxd_top`` (run ``rtl_repair``)
+.. list-table:: Pins of ``pxd_top`` (run ``rtl_armed``)
    :header-rows: 1
 
    * - Ports
@@ -54,7 +54,7 @@ A port that meets a tile pin is placed straight across from it, so each depth li
    * - ``warp_data`` of link ``k``
      - north
      - M5
-     - over tile ``k`` (33.900 to 61.068 for link 0, 440.076 to 469.836 for link 7)
+     - over tile ``k`` (32.940 to 61.068 for link 0, 440.076 to 469.740 for link 7)
    * - ``credit_return[k]``
      - north
      - M5
@@ -78,7 +78,7 @@ A port that meets a tile pin is placed straight across from it, so each depth li
    * - ``rst_n``
      - north
      - M5
-     - 249.228
+     - 249.612
    * - ``scan_enable``
      - north
      - M5
@@ -90,7 +90,7 @@ It is a static input timed in the flow only, so its position changes no figure h
 
 The tile's pins are placed by flow/pxd_tile/pins.tcl and derived in doc/constraints.rst (Pins).
 
-.. list-table:: Pins of ``pxd_tile`` (run ``rtl_repair``)
+.. list-table:: Pins of ``pxd_tile`` (run ``rtl_armed``)
    :header-rows: 1
 
    * - Ports
@@ -187,31 +187,31 @@ Each tile pin is reached earlier than the top's registers by about the tile's ow
      - FF (ps)
      - Source
    * - mean arrival at the top's own registers
-     - 493.9
-     - 368.8
-     - 296.8
-     - top's sign-off, ``clock_arrival_clk_func_*`` (run ``rtl_repair``)
+     - 461.5
+     - 341.5
+     - 272.0
+     - top's sign-off, ``clock_arrival_clk_func_*`` (run ``rtl_armed``)
    * - arrival at the tile clock pins, earliest and latest rising edge over the eight
-     - 250.0 to 306.9
-     - 189.1 to 232.8
-     - 154.8 to 190.9
-     - ``make top-clock-arrival`` (scripts/tile_clock_arrival.tcl) on the build of run ``rtl_repair``
+     - 222.4 to 272.4
+     - 165.7 to 204.3
+     - 133.2 to 165.0
+     - ``make top-clock-arrival`` (scripts/tile_clock_arrival.tcl) on the build of run ``rtl_armed``
    * - mean arrival at the tile's registers from its clock pin
-     - 233.5
-     - 172.4
-     - 137.9
-     - tile's sign-off (run ``rtl_repair``)
+     - 231.9
+     - 171.1
+     - 136.9
+     - tile's sign-off (run ``rtl_armed``)
    * - clock-tree path of the top's views, earliest to latest register, rising
-     - 443.7 to 507.2
-     - 335.7 to 385.6
-     - 274.3 to 317.2
-     - pin ``clk`` of build/pxd_top/abstract/pxd_top_{slow,typical,fast}.lib (run ``rtl_repair``)
+     - 412.4 to 479.3
+     - 309.7 to 360.2
+     - 250.8 to 292.5
+     - pin ``clk`` of build/pxd_top/abstract/pxd_top_{slow,typical,fast}.lib (run ``rtl_armed``)
 
-The tile pins' early and late figures include the 0.95 and 1.05 derates, and tile 7 is reached first and tile 3 last at every corner.
-The top's skew at its port registers is 12.4 ps at SS against a 50 ps limit (run ``rtl_repair``).
-Sign-off holds the clock slew to 60 ps at TT at the clock pins of the top's registers (1,878 pins), where the worst is 34.7 ps (``g_core[4].u_egress/send[0]``).
+The tile pins' early and late figures include the 0.95 and 1.05 derates, and tile 7 is reached first and tile 4 last at every corner.
+The top's skew at its port registers is 14.1 ps at SS against a 50 ps limit (run ``rtl_armed``).
+Sign-off holds the clock slew to 60 ps at TT at the clock pins of the top's registers (1,878 pins), where the worst is 24.0 ps (``g_core[0].u_egress/send[0]``).
 Both SDCs hold every pin of the clock network, the ``clk`` port, every buffer's input and output, every clock gate's input and output, every register clock pin and at the top every tile clock pin, to a clock-path limit of 79 ps at every corner (doc/constraints.rst, Transition limits), and ``make clock-slew-check`` checks it on the final netlists with sign-off's extraction.
-In run ``rtl_repair`` the worst pin of the top is ``clock_trunk_1_repeat_1_buffer/A`` with 50.6 ps at SS (42.7 ps at TT), the worst tile clock pin ``u_tile_2/clk`` with 33.2 ps at SS (22.5 ps at TT), and the worst pin of the tile ``clkbuf_leaf_31_u_warp_queue.g_entry[0].entry_clk/A`` with 41.2 ps at SS, where the tile's own check reads its ``clk`` port at 37.5 ps with the SDC's driving cell (runs/clock_tree.rst, runs/rtl_repair.rst).
+In run ``rtl_armed`` the worst pin of the top is ``clock_trunk_1_0_0_buffer/A`` with 47.6 ps at SS (41.0 ps at TT), the worst tile clock pin ``u_tile_3/clk`` with 31.7 ps at SS (21.6 ps at TT), and the worst pin of the tile ``clkbuf_leaf_20_u_warp_queue.g_entry[2].entry_clk/A`` with 42.9 ps at SS, where the tile's own check reads its ``clk`` port at 35.9 ps with the SDC's driving cell (runs/clock_tree.rst, runs/rtl_armed.rst).
 The timing views give ``clk`` the 320 ps ``max_transition`` of every input, but both levels were built and checked with their clock inputs within the 79 ps limit, so the chip should drive the top's ``clk`` within it (runs/open_items.rst).
 
 Timing views and port budgets
@@ -286,7 +286,7 @@ Each level has two Liberty views at each corner, written by flow/pxd_top/abstrac
 
 The two views of a corner differ only in their clock-to-output tables.
 ``NAME.lib`` gives the latest arrival of each output after the clock edge and is the view to read for setup, or alone.
-``NAME_min.lib`` gives the earliest and is read for hold (``read_liberty -min``), because one output can be reached from registers of different latency: in run ``rtl_repair`` the two slow tables differ by up to 26.7 ps at the top (``warp_data[61]``) and 18.9 ps at the tile (``xbar_data[139]``), and the two fast tables by up to 13.3 and 9.2 ps.
+``NAME_min.lib`` gives the earliest and is read for hold (``read_liberty -min``), because one output can be reached from registers of different latency: in run ``rtl_armed`` the two slow tables differ by up to 25.5 ps at the top (``warp_data[92]``) and 18.8 ps at the tile (``xbar_data[15]``), and the two fast tables by up to 12.9 and 9.4 ps.
 A tool that takes one view per corner should be given ``NAME.lib`` and a hold margin of the difference between the two tables.
 
 The arcs are those of ``write_timing_model`` on the ``func`` constraints, with the port delays and port drivers left out and the clock's source latency set to 0, and three sets of figures are taken again on the netlist:
@@ -393,7 +393,7 @@ Scan
 
 Every flip-flop is a scan flop (``SDFH``, which inverts), and every clock gate passes the clock while ``scan_enable`` is high.
 Each chain shifts one bit a cycle from ``scan_in`` to ``scan_out``, timed at 100 MHz in ``shift``, and inverts the data once for every flop.
-The chain order is written by the flow to scan_chains.rpt under each level's reports, and ``make top-scan-check`` shifts a pattern through every chain of the final netlists (32,870 bits, run ``rtl_repair``).
+The chain order is written by the flow to scan_chains.rpt under each level's reports, and ``make top-scan-check`` shifts a pattern through every chain of the final netlists (32,870 bits, run ``rtl_armed``).
 
 .. list-table::
    :header-rows: 1
@@ -440,7 +440,7 @@ Virus power and IR
 The power virus (``test=virus`` of the top testbench) is the block's worst load, and the package's bump plan is sized on it.
 ``make package-power`` (scripts/tile_virus_power.py) takes each tile instance's power from its own run in place (``make tile-instance-ir``) and the top's own from its whole sign-off, at the corner of the power analysis, TT at 0.7 V.
 Each rail carries the whole current.
-Figures are from run ``rtl_repair``.
+Figures are from run ``rtl_armed``.
 
 .. list-table::
    :header-rows: 1
@@ -452,68 +452,68 @@ Figures are from run ``rtl_repair``.
      - VDD bumps over it
      - VSS bumps over it
    * - u_tile_0
-     - 7.902
-     - 11.29
-     - 14.11
+     - 7.786
+     - 11.12
+     - 13.90
      - c0r0
      - c0r1
    * - u_tile_1
-     - 7.901
-     - 11.29
-     - 14.11
+     - 7.788
+     - 11.13
+     - 13.91
      - c1r1 (90%), c2r0 (34%)
      - c1r0 (90%), c2r1 (34%)
    * - u_tile_2
-     - 7.902
-     - 11.29
-     - 14.11
+     - 7.784
+     - 11.12
+     - 13.90
      - c2r0 (16%), c3r1
      - c2r1 (16%), c3r0
    * - u_tile_3
-     - 7.902
-     - 11.29
-     - 14.11
+     - 7.786
+     - 11.12
+     - 13.90
      - c4r0
      - c4r1
    * - u_tile_4
-     - 7.901
-     - 11.29
-     - 14.11
+     - 7.785
+     - 11.12
+     - 13.90
      - c5r1
      - c5r0
    * - u_tile_5
-     - 7.902
-     - 11.29
-     - 14.11
+     - 7.788
+     - 11.13
+     - 13.91
      - c6r0, c7r1 (17%)
      - c6r1, c7r0 (17%)
    * - u_tile_6
-     - 7.903
-     - 11.29
-     - 14.11
+     - 7.784
+     - 11.12
+     - 13.90
      - c7r1 (33%), c8r0 (91%)
      - c7r0 (33%), c8r1 (91%)
    * - u_tile_7
-     - 7.902
-     - 11.29
-     - 14.11
+     - 7.786
+     - 11.12
+     - 13.90
      - c9r1
      - c9r0
    * - pxd_top own logic
-     - 38.822
-     - 55.46
-     - 69.32
+     - 37.633
+     - 53.76
+     - 67.20
      - c0r2, c2r2, c4r2, c6r2, c8r2 (over no tile)
      - c1r2, c3r2, c5r2, c7r2, c9r2 (over no tile)
    * - block
-     - 102.037
-     - 145.77
-     - 182.21
+     - 99.920
+     - 142.74
+     - 178.43
      - all 15
      - all 15
 
 Bumps are named as under Bumps, and a pad that lies only partly over a tile's outline is given with the share of its area over it.
-The top's own logic is the top's total less its tiles, and the sign-off's own total is 102.036 mW, because it counts every tile at the tile's own sign-off figure of 7.902 mW.
+The top's own logic is the top's total less its tiles, and the sign-off's own total is 99.920 mW, because it counts every tile at the tile's own sign-off figure of 7.786 mW.
 
 Static IR must stay within 3% per rail at 1.25 times the virus current, shared as 0.5% inside the tile and 1.9% from the bumps to the tile pins.
 ``make ir-budget`` (scripts/ir_budget.py) adds the worst tile instance in place to the top's worst drop and holds the sum, scaled by 1.25, against 3%.
@@ -531,35 +531,35 @@ The tile figure is the larger of the virus and the sustained workload, because t
      - Margin (%)
      - Result
    * - VDD
-     - 0.340
-     - 0.981
-     - 1.321
-     - 1.652
+     - 0.358
+     - 1.053
+     - 1.411
+     - 1.763
      - 3.0
-     - 1.348
+     - 1.237
      - pass
    * - VSS
-     - 0.419
-     - 0.982
-     - 1.401
-     - 1.751
+     - 0.301
+     - 0.969
+     - 1.270
+     - 1.587
      - 3.0
-     - 1.249
+     - 1.413
      - pass
 
-All figures are from run ``rtl_repair`` (runs/rtl_repair.rst), and the method is recorded in runs/virus_ir_budget.rst.
-The VDD tile figure is that of ``u_tile_6`` under the workload, against 0.327% under the virus, and the VSS tile figure that of ``u_tile_6`` under the workload, against 0.246% under the virus.
+All figures are from run ``rtl_armed`` (runs/rtl_armed.rst), and the method is recorded in runs/virus_ir_budget.rst.
+The VDD tile figure is that of ``u_tile_0`` under the workload, against 0.316% under the virus, and the VSS tile figure that of ``u_tile_1`` under the workload, against 0.289% under the virus.
 Static drop is linear in the load current, because the grid is a resistive network fed at fixed voltages, so the figures at 1.25 times are the analysed ones scaled by 1.25.
 The sum adds the worst drop inside any tile to the worst anywhere in the top, which bounds the drop at every cell.
 
 IR maps of the worst tile instance and of the top under the virus are in build/handoff/ir, one PNG and one CSV grid for each level and rail (scripts/ir_maps.py).
-The pictures of run ``rtl_repair`` are kept as runs/ir_top_VDD_rtl_repair.png, runs/ir_top_VSS_rtl_repair.png, runs/ir_tile_VDD_rtl_repair.png and runs/ir_tile_VSS_rtl_repair.png.
+The pictures of run ``rtl_armed`` are kept as runs/ir_top_VDD_rtl_armed.png, runs/ir_top_VSS_rtl_armed.png, runs/ir_tile_VDD_rtl_armed.png and runs/ir_tile_VSS_rtl_armed.png.
 
 Hand-off files
 --------------
 
 ``make handoff`` fails when any file is missing or empty, and writes MANIFEST with the SHA-256 of every other file.
-In run ``rtl_repair`` it wrote the 47 files below and MANIFEST.
+In run ``rtl_armed`` it wrote the 47 files below and MANIFEST.
 ``HANDOFF_BUILD`` points it at another build folder (default build).
 
 .. list-table::
@@ -609,7 +609,7 @@ Open items
 ----------
 
 The block is not signed off.
-In run ``rtl_repair`` the tile's sign-off says OPEN on its mutants row, and the top's says FAIL on its ``gatesim`` row (the RTL's own assertion armed too early from a random start) and OPEN on its ``levels`` row, and every other check that applies passed (26 at the tile, 27 at the top).
+In run ``rtl_armed`` the tile's sign-off says OPEN on its mutants row and the top's OPEN on its ``levels`` row, and every other check that applies passed (25 at the tile, 28 at the top).
 Each row of signoff/pending is still open:
 
 .. list-table::
@@ -618,6 +618,6 @@ Each row of signoff/pending is still open:
    * - Key
      - Figure
    * - ``pxd_tile:mutants:all``
-     - 23 of 30 mutants caught at the tile against a bar of 26 (run ``rtl_repair``); six survivors are tag-buffer bookkeeping and the seventh the reset of a register that every reset clears anyway, none of which a port can show (runs/open_items.rst)
+     - 23 of 30 mutants caught at the tile against a bar of 26 (run ``rtl_armed``); six survivors are tag-buffer bookkeeping and the seventh the reset of a register that every reset clears anyway, none of which a port can show (runs/open_items.rst)
    * - ``pxd_top:levels:*``
      - the tile's sign-off does not pass (its mutants row), so the top's ``levels`` check cannot pass

@@ -143,7 +143,7 @@ RTL freeze
 
 The RTL was frozen at commit 949be41.
 From the freeze on, an RTL change needs a reason from a report, a review finding or a failing test, and it reopens the layout of every level that contains it.
-The RTL has changed since at commit 831c8da, for two defects that failing tests of the testbench showed (a first row that waits for the queue keeps one configuration, and no row is accepted once a tile is in reset) and for the RTL's own assertions, and at commit 93b6273, which arms those assertions after two reset edges. Both levels were laid out again on 831c8da and went through the whole sign-off (runs/rtl_repair.rst); 93b6273's RTL synthesizes to other netlists, and its layouts are still to be built.
+The RTL has changed since at commit 831c8da, for two defects that failing tests of the testbench showed (a first row that waits for the queue keeps one configuration, and no row is accepted once a tile is in reset) and for the RTL's own assertions, and at commit 93b6273, which arms those assertions after two reset edges. Both levels were laid out on 93b6273's RTL, which every later commit keeps, and went through the whole sign-off (runs/rtl_armed.rst).
 The freeze fixed these outlines.
 The top's was changed once after it, from 501.12 x 129.87 um (65,080.5 um2, core 500.04 x 128.79 um), to give the spine 10.26 um more depth for its routing (runs/top_spine_depth.rst); the tile's outline is unchanged:
 

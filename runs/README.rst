@@ -593,3 +593,21 @@ Overflow and DRC counts come from routing and are blank before it.
      - 0
      - 0
      - 3,338
+   * - ``rtl_armed``
+     - tile
+     - the final RTL of commit 93b6273 (runs/rtl_armed.rst): ``make signoff`` at commit 0edad36 with the tile's layout built before it on the same files; 13,620 cells after synthesis; a first layout of this RTL failed the tile's sign-off at -11.4 ps on a path that the ECO had read as met, and 0edad36's ECO mends setup by four SLVT swaps timed on the extraction; worst signal slew 269.6 ps at SS; clock slew check PASS (42.9 ps at SS); SIGNOFF OPEN on mutants only
+     - +11.4
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 2,298
+   * - ``rtl_armed``
+     - top
+     - the same run: the ECO routed clean and the repair stage found nothing to do; SIGNOFF OPEN on ``levels`` only, ``gatesim`` passed; worst signal slew 287.8 ps at SS; clock slew check PASS (47.6 ps at SS); port skew 14.1 ps; view check PASS
+     - +37.8
+     - 0
+     - +18.6
+     - 0
+     - 0
+     - 3,244
