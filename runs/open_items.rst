@@ -30,7 +30,7 @@ Known weaknesses without a row
 
 * Hold at the tiles' outputs. Since commit 45a0f22 (run ``release_1_1``) the top's flow reads each tile view's earliest-arrival twin (``pxd_tile_NAME_min.lib``) as the minimum of its corner wherever it times hold: after the tree, after global routing and in the ECO (flow/pxd_top/tile_min_views.tcl). Its hold repair at the tile outputs is therefore exact to the views' own accuracy, within 0.15 ps of the tile's timing (runs/view_check.rst). Both whole sign-offs still read only each tile view's latest arrival, as the ``signoff`` command's [[macro]] takes one Liberty file a corner, so the top's sign-off hold figures at tile outputs stay optimistic by the difference to the earliest, up to 9.4 ps at FF and 18.8 ps at SS in run ``rtl_armed`` (runs/view_check.rst). Flat timing, which reads the tile's netlist and extraction, times those paths exactly, and it is a step of ``make signoff``.
 * The top ECO's retry after DRT-1231 (a pin without an access point) ran for the first time in run ``rtl_repair``, on the SE pin of an unchanged scan flop beside an unchanged cell, and its second routing pass ended with 356 violations that 56 iterations did not clear. The stage after the ECO (flow/pxd_top/eco_route_repair.tcl) routes the nets named in the ECO's report again and cleared them there (runs/rtl_repair.rst); it routes a clock net among them without the tree's rule, as it did with three there. The cause of the missing access point is not known; the ECO of run ``rtl_armed`` routed clean, and the stage had nothing to do.
-* The tile's register clock pins in run ``rtl_armed`` reach 35.6 ps at TT (41.4 ps at SS) at ``u_warp_queue.xbar_request``, against 24.7 ps at TT in run ``rtl_repair``; it is within the limit of 60 ps at TT, and the cause was not looked into.
+* The tile's register clock pins in run ``rtl_armed`` reach 35.6 ps at TT (41.4 ps at SS) at ``u_warp_queue.xbar_request``, against 24.7 ps at TT in run ``rtl_repair``, within the limit of 60 ps at TT. The register sits at the tile's north edge beside the ``xbar_*`` pins, and the tree's leaf net that clocks it (``clknet_4_6__leaf_clk_regs``, 13 registers) reaches registers up to 49 um south of it (y 32.9 to 82.4 um on the final database); in run ``rtl_repair`` its leaf spanned 33 um. The tree builder's clustering is not constrained to keep such a register on a near leaf.
 * The tile's ECO repairs slew and hold with the nets that it changes estimated from placement. On one net of many pins that estimate read a swap as gaining 24 ps where the routed net gave 2 ps (run ``rtl_armed``'s first layout, runs/rtl_armed.rst), so the ECO now mends setup by Vt swaps on the extraction and times its result again after routing on a new one; how far the estimate errs on the nets that its slew and hold repair changes was not measured, and only that after-routing report shows it.
 * ``scan_enable`` enters over tile 7's pin, where the loop for ports that meet a tile pin puts it, not beside the clock; flow/pxd_top/pins.tcl says so, and no check holds its position.
 * The tile bench's idle bound is held at its limit only for the lower bound (doc/verification.rst).

@@ -186,7 +186,7 @@ Every figure is from this run and sign-off's extraction, beside run ``rtl_repair
      - within 0.15 ps
 
 The tile's setup is 16 ps less than in run ``rtl_repair`` and is held by the four SLVT swaps above; its hold is back at +8.0 ps, the repair's own margin.
-The tile's register clock pins rose to 35.6 ps at TT (limit 60) at ``u_warp_queue.xbar_request``, from 24.7 ps; the cause was not looked into.
+The tile's register clock pins rose to 35.6 ps at TT (limit 60) at ``u_warp_queue.xbar_request``, from 24.7 ps: that register sits at the north edge by the ``xbar_*`` pins, and its leaf net, ``clknet_4_6__leaf_clk_regs`` with 13 registers, spans y 32.9 to 82.4 um of the final database (33 um in run ``rtl_repair``).
 Every clock-network pin stays within the clock-path limit of 79 ps.
 
 The final layouts are runs/layout_top_rtl_armed.png and runs/layout_tile_rtl_armed.png, and the IR maps under the virus runs/ir_top_VDD_rtl_armed.png, runs/ir_top_VSS_rtl_armed.png, runs/ir_tile_VDD_rtl_armed.png and runs/ir_tile_VSS_rtl_armed.png.
