@@ -611,3 +611,12 @@ Overflow and DRC counts come from routing and are blank before it.
      - 0
      - 0
      - 3,244
+   * - ``rtl_armed_head``
+     - both
+     - ``make signoff`` without ``--record`` on the files of commit a56bbe7, from a copy of run ``rtl_armed``'s build (runs/rtl_armed.rst): the tile's ECO run again with its new message numbers gave the same database and views, and the top, rebuilt from its final stage, the same database; both levels passed ``record`` against ``rtl_armed``'s figures; SIGNOFF OPEN on mutants (tile, 27 passed) and ``levels`` (top, 29 passed)
+     - +11.4 / +37.8
+     - 0
+     - +8.0 / +18.6
+     - 0
+     - 0
+     - 2,298 / 3,244

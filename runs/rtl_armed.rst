@@ -6,7 +6,7 @@ It is the first layout of both levels on the RTL of commit 93b6273, which is the
 The tile's layout up to detailed routing had been built in the same build folder before it (06:51 to 07:42) from the files of commit a2a78aa, whose RTL, constraints and flow are those of 0edad36 but for the tile's ECO, and the tile's ECO and views by ``make tile-eco tile-abstract`` (08:46 to 09:01) in a copy of that build with the files of 0edad36; ``make signoff`` found those stages' inputs unchanged by their digests and kept them.
 It built the top from synthesis on, ran both whole sign-offs, every own check and the hand-off.
 
-Commit 846e077, after the run, changes only the numbers of three messages of the tile's ECO (FLW 973 to 975, which the timing-view script already used), and its ECO was not rebuilt within the run.
+Commit 846e077, after the run, changes only the numbers of three messages of the tile's ECO (FLW 973 to 975, which the timing-view script already used); the repeat below rebuilt that ECO and gave the same layouts and figures.
 
 Changes to the RTL
 ------------------
@@ -114,6 +114,21 @@ Steps
 The tile's whole run found no specification lock beside the clone and marked ``lock`` not applicable; the lock was in place from 09:25, before the top's run, whose ``lock`` passed, and ``signoff run --only lock`` on the tile's configuration passed both its items at 09:43.
 In run ``rtl_repair`` the tile's ``lock`` passed, so its count of 26 there and 25 here differ by that item alone.
 
+Repeat on the files of commit a56bbe7
+-------------------------------------
+
+``make signoff RUN_NAME=rtl_armed_head``, without ``--record``, ran from 14:58 to 17:02 on 28 December in a new clone at commit a56bbe7 (the flow files of 846e077 and this run's runs/signoff.csv), on a copy of this run's build folder.
+The digest of the tile's ECO had changed with its message numbers, so the tile's ECO was run again (14:58 to 15:10): its final database, netlist, LEF and timing views came out byte for byte the same as this run's, and its GDS differed in 816 bytes, which are taken to be the writer's date stamps (this was not confirmed).
+The top's final stage digests the tile's GDS, so the top was rebuilt from its final stage on: its ECO printed the same figures as above, and its final database came out byte for byte the same.
+Both whole sign-offs compared every figure with this run's record and passed ``record``, and the tile passed ``lock`` as well:
+
+.. code-block:: text
+
+   SIGNOFF OPEN pxd_tile (not signed off): 27 passed; open: mutants; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN pxd_top (not signed off): 29 passed; open: levels; not applicable: frozen, antenna, rebuilt, faults
+
+The other 20 steps passed, with the same figures as this run.
+
 Other checks on this RTL
 ------------------------
 
@@ -195,7 +210,6 @@ Not checked
 -----------
 
 - ``signoff run --release`` was not run at either level.
-- The tile's ECO was not rebuilt at 846e077, which changes only its message numbers.
 - The late resolution of the synchronizer's first stage (edge 6) is not produced by the testbench, which changes ``rst_n`` at the falling edge of ``clk``.
 - The cause of the top ECO's missing access point in run ``rtl_repair`` (DRT-1231) was not found; it did not recur here.
 - The ECO's placement estimate was found wrong on one net of many pins; how far it errs on others was not measured, and the ECO now times its result again after routing on a new extraction.

@@ -5,7 +5,7 @@ Eight identical tiles each take one depth unit's visible-pixel stream, a row of 
 A spine along the north edge sends each warp, as two 140-bit beats, to the core that owns its screen tile, against per-core credits.
 The block is implemented in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) as one hardened tile (`pxd_tile`) placed eight times and a top level (`pxd_top`).
 
-**Status: release 1.1 with the RTL repairs of commits 831c8da and 93b6273, not signed off.** Run `rtl_armed`, `make signoff SIGNOFF_ARGS=--record` on 28 December (runs/rtl_armed.rst), laid out both levels on the RTL of 93b6273, in which a first row that waits for the queue keeps one configuration for its case and its core, no row is accepted once a tile is in reset, and the RTL's own assertions are back, each armed once the registers that it reads have been through reset, and ran both whole sign-offs, every own check, the check of the timing views and the hand-off; every own check passed, the clock-tree slew check and the view check among them. The tile's whole sign-off says OPEN on one row, its mutants: 23 of 30 caught against a bar of 26, with six survivors unobservable at the ports because of three facts of the tag buffer that `make proofs` proves on the RTL, and the seventh the reset of a register that is low from the second edge of any reset (runs/open_items.rst). The top's says OPEN on one row, `levels`, which waits for the tile; its gate-level simulation passes from random starts. Every other target below is met. The RTL was frozen at commit 949be41 and has changed since only for these repairs (doc/plan.rst).
+**Status: release 1.1 with the RTL repairs of commits 831c8da and 93b6273, not signed off.** Run `rtl_armed`, `make signoff SIGNOFF_ARGS=--record` on 28 December (runs/rtl_armed.rst), laid out both levels on the RTL of 93b6273, in which a first row that waits for the queue keeps one configuration for its case and its core, no row is accepted once a tile is in reset, and the RTL's own assertions are back, each armed once the registers that it reads have been through reset, and ran both whole sign-offs, every own check, the check of the timing views and the hand-off; every own check passed, the clock-tree slew check and the view check among them. The tile's whole sign-off says OPEN on one row, its mutants: 23 of 30 caught against a bar of 26, with six survivors unobservable at the ports because of three facts of the tag buffer that `make proofs` proves on the RTL, and the seventh the reset of a register that is low from the second edge of any reset (runs/open_items.rst). The top's says OPEN on one row, `levels`, which waits for the tile; its gate-level simulation passes from random starts. A repeat of `make signoff` on the flow files of commit a56bbe7, without `--record`, rebuilt the same layouts and passed both levels' `record` check against this run's figures. Every other target below is met. The RTL was frozen at commit 949be41 and has changed since only for these repairs (doc/plan.rst).
 
 The tile's ECO (flow/pxd_tile/eco.tcl) mends setup first by swapping cells on the worst path to their SLVT twins, timed on the extracted parasitics after each swap (flow/pxd_tile/vt_swap.tcl), because a first layout of this RTL failed the tile's sign-off by 11.4 ps on a path that the ECO had read as met, having timed the net that it changed with no wire (runs/rtl_armed.rst). Every pin of both clock trees is held to a clock-path slew limit of 79 ps at every corner (doc/constraints.rst, Transition limits) and checked by `make clock-slew-check`: the worst pin is 47.6 ps at SS at the top and 42.9 ps at the tile. Both ECOs repair signal slew to 288 ps (the top's worst signal pin is 287.8 ps at SS), and the top's flow repairs hold at the tiles' outputs against their earliest arrivals. The stage after the top's ECO that routes again the nets that it leaves with violations (flow/pxd_top/eco_route_repair.tcl) found none in this run. Release 1.1 (run `release_1_1_r3`, commit e3d78a6, runs/release_1_1.rst) is the last run on the frozen RTL.
 
